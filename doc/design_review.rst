@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work and the kit's SRAM and cell
+data before design work, and again later by reading the plan alone. Each row
+below is a failing case that held for the plan, with the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+named by their ``+test`` argument (``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Dual-PRF with PRT_A = 640 and PRT_B = 800 words. Trip 2's gate n lies
+       160 words further out in block B than in block A, so the unfolder pairs
+       velocities of different ranges.
+     - serious
+     - A range delay for each trip and PRF flag, and a gate counter in each
+       lane, so gate n of every trip covers one range in both blocks.
+     - ``random_config``: trip-2 targets at known ranges with unequal PRTs,
+       checked against the model and the expected unfolded velocity
+   * - DR-2
+     - Correlator, moments and unfolder advanced only by arriving gates, so
+       the last gates of a radial wait for the next block and a write-back
+       lands on a later read.
+     - serious
+     - Valid-qualified pipelines that drain on their own, a read-modify-write
+       sequencer, clock gates enabled while any stage is valid, a last-gate
+       flag with every gate.
+     - ``drain``: every record of every radial, then a long idle
+   * - DR-3
+     - Reset released in mid-block. Counting blocks by M from the first
+       trigger pairs pulses of two PRTs forever after. A repeated flag pairs
+       with stale velocities.
+     - serious
+     - A block starts at each flag change, M is a check, short and long blocks
+       are discarded with a status bit, and pulses wait for the first flag
+       change after reset.
+     - ``blocks``: reset in mid-block, a repeated flag, a short and a long block
+   * - DR-4
+     - A reset of one domain with a record half sent. Emptying a beat FIFO
+       drops ``tvalid`` before the handshake or leaves a lone beat.
+     - serious
+     - A FIFO of whole records with an output record register. A reset
+       empties whole records, and ``rst_n`` alone lets the record on the
+       stream finish.
+     - ``resets``: each reset alone in mid-record with ``tready`` stalled, an
+       access in the first cycle after each reset, both at minimum length
+   * - DR-5
+     - A second trigger during capture or fit holds the lanes at its entry
+       until the next real pulse, and an overflow that drops a trigger word
+       makes the next release use words a pulse old.
+     - serious
+     - The fitter accepts a trigger only while idle and counts rejected ones.
+       Entries and staged words carry a pulse tag and a release needs equal
+       tags. A dropped trigger word is not accepted.
+     - ``triggers``: early triggers during capture and fit. An overflow can't
+       be forced from the ports: occupancy is bounded at about 104 words (the
+       specification's "Rates and limits"), which every run's
+       ``SKID_HIGH_WATER`` reading shows
+   * - DR-6
+     - A gate window that ends at the last word before the next trigger stays
+       in the lanes through the hold and is finished with the next block's
+       settings.
+     - moderate
+     - Trigger, flag and tag travel down the lanes with the data, and each
+       unit copies its settings when the marked word reaches it. A pulse too
+       short for its window sets a status bit.
+     - ``config_change``: a change at every block boundary and a window that
+       ends at the trigger
+   * - DR-7
+     - The first radial after reset reads velocities that the store never
+       held, so RTL, model and gate-level runs from random starts differ.
+     - serious
+     - A-valid and last-valid flags for each trip in flip-flops, cleared by
+       ``rst_n`` and by a discarded block.
+     - ``blocks`` (first radial with either flag), gate-level runs from random
+       starts
+   * - DR-8
+     - At a PRT of 400 cycles the plan's 720-cycle condition for no drop was
+       wrong. The real limit, the fitter's single capture buffer, was not
+       stated.
+     - moderate
+     - Peak occupancy stated for any PRT. Shortest trigger spacing set by the
+       fitter.
+     - ``workload`` at short PRTs near the spacing, ``triggers`` below it
+   * - DR-9
+     - TRIPS = 3 is nearest 105,000 cells but its die is over 7 mm2. The
+       ceiling also allows 2.62 mm2 of synthesized cells at TRIPS = 2.
+     - moderate
+     - TRIPS is the value nearest 105,000 cells among those whose outline
+       fits under 7 mm2.
+     - first synthesis at TRIPS = 1, 2 and 3, ``runs/synthesis_trips.rst``
+   * - DR-10
+     - Burst samples are real. After mixing to baseband the image at minus
+       the sum of IF and carrier remains, so the lag-1 product of a 51 MHz
+       burst at a 50 MHz IF has an angle near plus or minus 90 degrees
+       instead of 1.8, and the AFC word never follows the magnetron.
+     - serious
+     - A four-sample boxcar after the mixer, with nulls at a quarter and a
+       half of the sample rate, removes the image and decimates by four. The
+       lag-1 angle is then four samples' phase advance.
+     - ``model/test_model.py`` (fitted offset against known burst
+       frequencies), ``workload`` (AFC words against the model)
+   * - DR-11
+     - Each pulse's fitted frequency running over the whole PRT turns the gate
+       phase by 360 x (f(p+1) - f(p)) x T between pulses. At 0.5 ms, 1 kHz is
+       a whole Nyquist interval.
+     - serious
+     - One NCO frequency for every pulse and lane of a block, loaded at the
+       block's first release. Each pulse loads only its fitted phase.
+     - ``model/test_model.py`` (gate phase stable at range under frequency
+       jitter), ``random_config``
+   * - DR-12
+     - ``rst_n`` asserted asynchronously just before an ``aclk`` edge changes
+       the FIFO write pointer while the read side samples it, and
+       ``aresetn`` can clear configuration while ``clk`` shadows copy it.
+     - serious
+     - Each domain's registers that the other domain reads take a reset that
+       is synchronized on assertion as well as release, so every such change
+       happens on a clock edge and is timed.
+     - ``resets`` (each reset in each cycle of a ``clk``/``aclk`` transfer),
+       sign-off crossings check

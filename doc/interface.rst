@@ -1,0 +1,423 @@
+Sagato-RCP interface
+====================
+
+This is what is seen at the ports and registers of ``sagato_rcp``. The
+behaviour behind it is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     -
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - south
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous assertion
+     - south
+     -
+   * - ``aresetn``
+     - in
+     - 1
+     - asynchronous assertion
+     - south
+     -
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 3.2 ns input
+   * - ``rx_sample``
+     - in
+     - 56
+     - ``clk``
+     - west
+     - 3.2 ns input
+   * - ``rx_burst``
+     - in
+     - 28
+     - ``clk``
+     - west
+     - 3.2 ns input
+   * - ``afc_word``
+     - out
+     - 24
+     - ``clk``
+     - west
+     - 3.2 ns output
+   * - ``afc_update``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 3.2 ns output
+   * - ``trig_pulse``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 3.2 ns input
+   * - ``trig_prf``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 3.2 ns input
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``aclk``
+     - east
+     - 4.0 ns output
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``aclk``
+     - east
+     - 4.0 ns output
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``aclk``
+     - east
+     - 4.0 ns output
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``aclk``
+     - east
+     - 4.0 ns input
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``aclk``
+     - south
+     - 7.2 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in ``func``
+     - south
+     -
+   * - ``scan_in``
+     - in
+     - 16
+     - shift clocks
+     - south
+     -
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clocks
+     - south
+     -
+
+Every output comes from a flip-flop and every input goes to one, so no
+port-to-port path exists. Until scan is inserted, ``scan_out`` is driven low.
+
+Input word
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - ``rx_sample``
+     - ``rx_burst``
+   * - 13:0
+     - H sample 0
+     - burst sample 0
+   * - 27:14
+     - H sample 1
+     - burst sample 1
+   * - 41:28
+     - V sample 0
+     -
+   * - 55:42
+     - V sample 1
+     -
+
+Sample 0 is the earlier. Samples are 14-bit two's complement at 200 MS/s, two
+to a word. ``trig_pulse`` and ``trig_prf`` are read only while ``rx_valid`` is
+high. Words come at most four in any five cycles and are never held back.
+
+AFC word
+~~~~~~~~
+
+``afc_word`` is the signed frequency offset of the last fitted burst from the
+fit IF, in units of 2^-24 of the sample rate (11.92 Hz at 200 MS/s). It changes
+only in the cycle in which ``afc_update`` is high, 70 cycles after the last
+burst sample of the pulse. It is 0 after ``rst_n``.
+
+Record stream
+-------------
+
+AXI4-Stream on ``aclk`` with ``m_axis_tdata``, ``m_axis_tvalid``,
+``m_axis_tready`` and ``m_axis_tlast``. Each record is two beats, and
+``m_axis_tlast`` marks the second. A beat moves on a rising ``aclk`` edge with
+``m_axis_tvalid`` and ``m_axis_tready`` both high. ``m_axis_tvalid`` never
+falls before its beat has moved, except when ``aresetn`` is asserted.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - power, Q8 base-2 logarithm, signed
+   * - 31:16
+     - differential reflectivity, Q8, signed
+   * - 47:32
+     - velocity: unfolded if bit 44 of beat 1 is set, else raw (16-bit phase)
+   * - 63:48
+     - width, Q8, signed, at least 0
+
+.. list-table:: Beat 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - copolar correlation, Q8 base-2 logarithm, signed
+   * - 31:16
+     - differential phase, 16-bit phase, signed
+   * - 40:32
+     - gate number
+   * - 42:41
+     - trip minus 1
+   * - 43
+     - PRF flag of the block
+   * - 44
+     - unfolded
+   * - 45
+     - corrected by the neighbour check
+   * - 47:46
+     - zero
+   * - 63:48
+     - radial number, modulo 2^16
+
+Records of one trip leave in gate order. The order between trips is free. A
+record that finds the 16-record FIFO full is dropped whole and counted.
+
+Registers
+---------
+
+AXI4-Lite on ``aclk``, 12-bit byte address, 32-bit data. Only aligned word
+accesses are defined. Unmapped addresses read as zero and ignore writes. Every
+response is OKAY. ``s_axil_wstrb`` selects the bytes written.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52435000 + TRIPS
+     - block identifier and ``TRIPS`` in bits 3:0
+   * - 0x010
+     - ``GATE_LEN``
+     - RW
+     - 16
+     - ``G`` in bits 8:0, 16 to 256
+   * - 0x014
+     - ``GATE_COUNT``
+     - RW
+     - 32
+     - ``N`` in bits 9:0, 1 to 512
+   * - 0x018
+     - ``BLOCK_PULSES``
+     - RW
+     - 8
+     - ``M`` in bits 9:0
+   * - 0x01C
+     - ``GATE_SHIFT``
+     - RW
+     - 8
+     - ``S`` in bits 4:0
+   * - 0x020
+     - ``FIT_IF``
+     - RW
+     - 0x40000000
+     - nominal IF, 32-bit frequency word per sample
+   * - 0x024
+     - ``UNFOLD``
+     - RW
+     - 3
+     - ``NA`` in bits 2:0, 2 to 7
+   * - 0x040 + 8(k-1) + 4f
+     - ``RANGE_DELAY``
+     - RW
+     - 0
+     - delay in words of trip ``k`` for PRF flag ``f``, bits 15:0
+   * - 0x100
+     - ``STATUS``
+     - W1C
+     - 0
+     - sticky bits, below
+   * - 0x104
+     - ``DROPPED_WORDS``
+     - RO
+     - 0
+     - words dropped at a full skid buffer, saturating
+   * - 0x108
+     - ``REJECTED_TRIGGERS``
+     - RO
+     - 0
+     - triggers rejected while the fitter was busy, saturating
+   * - 0x10C
+     - ``DROPPED_RECORDS``
+     - RO
+     - 0
+     - records dropped at a full FIFO, saturating
+   * - 0x110
+     - ``SKID_HIGH_WATER``
+     - RO
+     - 0
+     - largest skid buffer occupancy in words, bits 8:0
+   * - 0x114
+     - ``RELEASE_LATENCY``
+     - RO
+     - 0
+     - largest burst-to-release latency in cycles, bits 15:0, saturating
+   * - 0x118
+     - ``RADIALS``
+     - RO
+     - 0
+     - radials emitted, bits 15:0, modulo 2^16
+
+RW registers from 0x010 to 0x07C are configuration. They are reset by
+``aresetn`` and copied into the ``clk`` shadows at each block start, so a write
+takes effect at the next block. Registers from 0x100 on are status of the
+``clk`` domain, reset by ``rst_n``.
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Set when
+   * - 0
+     - a block ended before ``M`` pulses (short block)
+   * - 1
+     - a block ran past ``M`` pulses (long block)
+   * - 2
+     - a processed pulse ended before the gate window of some trip
+       (short pulse)
+   * - 3
+     - a word was dropped
+   * - 4
+     - a trigger was rejected
+   * - 5
+     - a record was dropped
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write address and data
+     - A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
+       both high. Either may come first. ``s_axil_awready`` and
+       ``s_axil_wready`` rise together for one cycle, and ``s_axil_bvalid``
+       follows on the next edge and holds until ``s_axil_bready``. No new write
+       is taken while ``s_axil_bvalid`` is high.
+   * - Read and write of one register in the same cycle
+     - The read returns the value before the write.
+   * - Read and write handshakes in the same cycle
+     - Both are taken. There is no priority between them.
+   * - Read
+     - ``s_axil_arready`` is high while no read data waits. ``s_axil_rvalid``
+       rises on the edge after the address and holds until ``s_axil_rready``.
+   * - Status bit set by hardware while software clears it
+     - The clear reaches the ``clk`` domain as a one-cycle pulse within two
+       ``clk`` cycles after the write. If hardware sets the bit in that cycle,
+       the bit stays set.
+   * - Configuration write during a block
+     - Takes effect at the next block start. The running block keeps its
+       shadows.
+   * - Configuration write in the cycle of a block start
+     - The shadow copy is taken on a ``clk`` edge. It holds the value after
+       the write if the write's ``aclk`` edge is at or before that edge.
+   * - Wide counters
+     - Every counter is at most 32 bits and is read in one access, so no
+       value is read in halves.
+   * - Two trips' gates at the velocity store
+     - Each gate reads and writes its own half of the entry through the bit
+       mask. The order between trips is free and neither half is disturbed.
+   * - SRAM slots of a gate
+     - Each single-port store is read once and written once per gate. Gates
+       come at most once every 16 cycles, so the write of one gate ends before
+       the read of the next.
+   * - FIFO full while a record arrives
+     - The record is dropped whole, the counter steps and ``STATUS`` bit 5 is
+       set. A record is never split.
+   * - Trigger while the fitter is busy
+     - The trigger is rejected and counted, and the word is kept as an
+       ordinary word.
+   * - Word at a full skid buffer
+     - The word is dropped and counted. A dropped trigger word is not
+       accepted.

@@ -1,0 +1,734 @@
+Sagato-RCP specification
+========================
+
+Sagato-RCP recoheres the returns of a magnetron radar and estimates dual-PRF
+weather moments. It is one flat block, ``sagato_rcp``, on IHP SG13G2 with the
+kit's standard cells and SRAMs. Processing runs on ``clk`` at 125 MHz. The
+register port and the record stream run on ``aclk`` at 62.5 MHz, which is
+``clk`` divided by two outside the block with rising edges aligned.
+
+The parameter ``TRIPS`` sets the number of recohered trips. It is 2 in this
+implementation and may be 1 to 3. Ports, registers and the record format are
+given in the interface description. This document gives the behaviour, the
+arithmetic and the physical plan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Data flow
+---------
+
+Input words are written into the skid buffer as they arrive. The trip lanes
+read them back, one word per advance, mix each polarization against the lane's
+NCO and integrate range gates. The trigger, PRF flag and pulse tag of each
+entry travel down the lanes with the data. Each finished gate goes to the
+lane's correlator, which accumulates lag-0, lag-1 and cross-polar products over
+the PRF block in SRAM. At the last pulse of a block the final sums go to the
+moment estimator, then to the unfolder, and the records leave on the stream.
+The burst fitter works beside the lanes on the burst word of each pulse and
+hands the new NCO words to the lanes.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+     - Advances on
+   * - Skid buffer and lane control
+     - ``rcp_skid``, ``rcp_lane_ctrl``
+     - two 2P 256x32, one 64-bit entry per word
+     - every valid input word, and ``lane_advance``
+   * - Burst fitter
+     - ``rcp_burst_fitter``
+     - 64 burst samples in flip-flops
+     - its own sequencer
+   * - Trip lane (one per trip)
+     - ``rcp_trip_lane``
+     - none
+     - ``lane_advance`` only
+   * - Correlator (one per trip)
+     - ``rcp_correlator``
+     - previous-pulse store, accumulator banks A and B, each 512x64
+     - gate valid, clock gated
+   * - Moment estimator (one per trip)
+     - ``rcp_moments``
+     - none
+     - sum valid, clock gated
+   * - Unfolder
+     - ``rcp_unfolder``
+     - velocity store 512x64, one for each two trips
+     - moment valid, clock gated
+   * - Record stream
+     - ``rcp_stream_out``
+     - 16-record FIFO in flip-flops
+     - write on ``clk``, read on ``aclk``
+   * - Registers
+     - ``rcp_regs``
+     - none
+     - AXI4-Lite on ``aclk``
+
+SRAMs, clock gates and reset synchronizers sit behind the wrappers
+``rcp_sram_1p_512x64``, ``rcp_sram_2p_256x32``, ``rcp_clock_gate`` and
+``rcp_reset_sync``. The SRAMs' BIST inputs are tied inactive and ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+
+Number formats
+--------------
+
+All values are two's complement unless called unsigned. ``x >> s`` is an
+arithmetic shift, which rounds toward minus infinity. ``sat_n(x)`` clamps
+``x`` to the range of an n-bit signed value. Phases and frequencies are 32-bit
+unsigned words in which 2^32 is one turn, and are added modulo 2^32. Where a
+phase is read as signed, the word is taken as a 32-bit two's complement value.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+A phase ``p`` addresses the table by its top ten bits, ``a = p >> 22``.
+
+::
+
+   sin16(a) = floor(32767 * sin(2*pi*(a + 0.5)/1024) + 0.5)
+   cos16(a) = sin16((a + 256) mod 1024)
+
+Both are 16-bit signed values. The half-step offset makes the table symmetric,
+so a quarter-wave table of 256 entries, ``T[i] = sin16(i)`` for ``i`` in 0 to
+255, holds every value. The burst fitter and the lanes use the same table.
+
+CORDIC vectoring
+~~~~~~~~~~~~~~~~
+
+``cordic(x, y)`` returns the angle ``z`` of the vector (x, y) as a 32-bit phase
+and the scaled magnitude ``m``. It is exact integer arithmetic with no
+overflow, so every implementation must carry enough bits.
+
+::
+
+   z = 0
+   if x < 0 and y >= 0:  (x, y, z) = (y, -x, 0x40000000)
+   if x < 0 and y < 0:   (x, y, z) = (-y, x, 0xC0000000)
+   for i in 0 .. 15:
+       if y >= 0:  (x, y, z) = (x + (y >> i), y - (x >> i), z + A[i])
+       else:       (x, y, z) = (x - (y >> i), y + (x >> i), z - A[i])
+   return (z mod 2^32, x)
+
+``A[i] = floor(2^32 * atan(2^-i) / (2*pi) + 0.5)``::
+
+   536870912 316933406 167458907 85004756 42667331 21354465 10679838 5340245
+   2670163 1335087 667544 333772 166886 83443 41722 20861
+
+The magnitude ``m`` carries the CORDIC gain, about 1.6468. For a zero vector
+the loop still runs, so ``cordic(0, 0)`` returns the sum of all ``A[i]`` and
+magnitude 0. ``angle16(x, y) = ((z + 0x8000) >> 16) mod 2^16``, read as a
+16-bit signed value.
+
+Base-2 logarithm
+~~~~~~~~~~~~~~~~
+
+``L(x)`` is a piecewise-linear base-2 logarithm of an unsigned integer in Q8
+format::
+
+   L(0) = 0
+   L(x) = 256 * e + (((x << 8) >> e) & 255),   e = floor(log2(x))
+
+Round half to even
+~~~~~~~~~~~~~~~~~~
+
+``rhe(x, s)`` divides ``x`` by 2^s and rounds the quotient to the nearest
+integer, ties to the even one. For ``s = 0`` it returns ``x``. With
+``q = x >> s`` and ``r = x - q * 2^s``, the result is ``q + 1`` where
+``r > 2^(s-1)``, or ``r = 2^(s-1)`` and ``q`` is odd, and ``q`` otherwise.
+
+
+Input and the skid buffer
+-------------------------
+
+Each valid input word holds two 14-bit samples of each polarization
+(``rx_sample``) and two 14-bit burst samples (``rx_burst``). Sample 0 is the
+earlier one. ``trig_pulse`` marks the first word of a pulse and is read only
+with ``rx_valid``. ``trig_prf`` is the PRF flag of that pulse, read with the
+trigger.
+
+Cycle conventions
+~~~~~~~~~~~~~~~~~
+
+All port inputs of the ``clk`` domain are registered first. The *input cycle*
+of a word is the cycle in which it is held in that input register, one cycle
+after it was on the ports. Cycle numbers below count ``clk`` cycles.
+
+Occupancy, drops and the high-water mark
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 256 words. Its occupancy ``occ`` is the number of words
+accepted and not yet advanced into the lanes. In each cycle ``c``:
+
+* a valid word in the input register is dropped when ``occ(c) = 256``, and the
+  dropped-word counter counts it;
+* ``occ(c+1) = occ(c) + (a word was accepted in c) - (lane_advance in c)``;
+* the high-water mark is the largest ``occ`` seen since ``rst_n``.
+
+A dropped trigger word is not accepted as a trigger and is not counted as a
+rejected trigger.
+
+Entries
+~~~~~~~
+
+Each entry holds 60 of its 64 bits:
+
+.. list-table:: Skid buffer entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 55:0
+     - the sample word as received
+   * - 56
+     - trigger, set only for an accepted trigger
+   * - 57
+     - PRF flag: the accepted trigger's ``trig_prf``, or that of the last
+       accepted trigger for other words
+   * - 59:58
+     - pulse tag
+   * - 63:60
+     - zero
+
+The pulse tag is a 2-bit counter that steps at each accepted trigger. The
+trigger entry carries the new tag and the words after it carry the same tag.
+
+Trigger acceptance
+~~~~~~~~~~~~~~~~~~
+
+A trigger word that is not dropped is accepted when the burst fitter is idle
+in its input cycle. Otherwise the trigger is rejected: the rejected-trigger
+counter counts it and the word is written as an ordinary word.
+
+Lane advance and release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word accepted in input cycle ``i`` can enter the lanes in cycle ``i + 3`` at
+the earliest. Words enter the lanes in order, one per cycle at most.
+``lane_advance`` is high in cycle ``c`` exactly when the oldest word not yet
+advanced was accepted in cycle ``c - 3`` or earlier and either
+
+* it is not a trigger entry, or
+* the fitter's staged words are valid in cycle ``c`` and their tag equals the
+  entry's tag.
+
+The advance of a trigger entry is its *release*. ``lane_advance`` is decided
+from registered state only and reaches every lane register in the same cycle,
+with no timing exception.
+
+
+Burst fitter
+------------
+
+The fitter estimates each pulse's carrier frequency and phase from the 64
+burst samples of the 32 valid words that start at the accepted trigger word.
+Burst sample ``b[2j]`` is ``rx_burst[13:0]`` of word ``j`` and ``b[2j+1]`` is
+``rx_burst[27:14]``. The fitter takes the burst of every valid word, dropped
+or not.
+
+Schedule
+~~~~~~~~
+
+Let ``t0`` be the input cycle of the accepted trigger word and ``t31`` that of
+its 32nd valid word. The fit has a fixed latency of 70 cycles: the staged words
+become valid in cycle ``t31 + 70``, and in that same cycle ``afc_word`` takes
+the new value and ``afc_update`` is high for one cycle. Where the lanes hold at
+the trigger entry, the release is in cycle ``t31 + 70``.
+
+.. list-table:: Fit schedule
+   :header-rows: 1
+
+   * - Step
+     - Cycles after the last burst sample
+   * - Mix against the nominal IF, filter, sum, lag-1 products, two samples a
+       cycle
+     - 1 to 38
+   * - Two CORDIC vectorings in parallel
+     - 39 to 56
+   * - Refer the phase to the trigger sample, form the NCO and AFC words
+     - 56 to 57
+   * - Spare, held so that the latency is fixed
+     - 58 to 68
+   * - Stage the words, update ``afc_word``
+     - 69, visible in cycle 70
+   * - Total
+     - 70, against the bound of 104
+
+Only the total is seen at the ports. The spare cycles leave room for a
+deeper pipeline if timing needs one.
+
+The fitter is idle from reset until it accepts a trigger, and again from the
+cycle after the release of the pulse that it fitted. The staged words stay
+valid until that release. The release-latency register keeps the largest
+``release cycle - t31`` since ``rst_n``. The latency is 70 whenever the lanes
+wait at the trigger entry, and longer only where the lanes reach the entry after
+the words are staged.
+
+Arithmetic
+~~~~~~~~~~
+
+``IF`` is the fit IF register, copied at the acceptance of the first trigger
+after reset and of every trigger whose flag differs from that of the last
+accepted trigger. The mixer phase of sample ``n`` is ``phi(n) = n * IF mod
+2^32``, counted from the trigger sample.
+
+Mixing and filter. The real burst has an image at minus the sum of the IF and
+the carrier, near half the sample rate, which would hide the frequency in the
+lag-1 product. A four-sample boxcar, whose nulls lie at a quarter and a half of
+the sample rate, removes it and decimates by four::
+
+   mI(n) =  b[n] * cos16(phi(n) >> 22)
+   mQ(n) = -b[n] * sin16(phi(n) >> 22)
+   dI[i] = (mI(4i) + mI(4i+1) + mI(4i+2) + mI(4i+3)) >> 15      i = 0 .. 15
+   dQ[i] = (mQ(4i) + mQ(4i+1) + mQ(4i+2) + mQ(4i+3)) >> 15
+
+Sums::
+
+   cI = sum over i = 0 .. 14 of ( dI[i+1] * dI[i] + dQ[i+1] * dQ[i] )
+   cQ = sum over i = 0 .. 14 of ( dQ[i+1] * dI[i] - dI[i+1] * dQ[i] )
+   sI = sum over i = 0 .. 15 of dI[i]
+   sQ = sum over i = 0 .. 15 of dQ[i]
+
+Words::
+
+   (alpha_c, _) = cordic(cI, cQ)
+   (alpha_s, _) = cordic(sI, sQ)
+   delta  = signed(alpha_c) >> 2              frequency offset per sample
+   theta0 = (alpha_s - ((63 * delta) >> 1)) mod 2^32
+   freq   = (IF + delta) mod 2^32
+   afc_word = delta >> 8                       24 bits
+
+``alpha_c`` is four samples' phase advance after the filter, and
+``alpha_s`` is the phase at the burst centre, sample 31.5. ``theta0`` refers
+that phase back to the trigger sample. The staged words are ``theta0``,
+``freq`` and the pulse tag.
+
+The frequency is unambiguous within an eighth of the sample rate of the IF.
+The phase is right while the carrier lies within 1/64 of the sample rate
+(3.125 MHz at 200 MS/s) of the IF, where the 64-sample sum has its first null.
+Beyond it the phase turns by half a turn. The filter leaves the image about
+36 dB down, and after decimation it lands at minus the offset, so a single
+fit's frequency error depends on the burst phase, up to 1.5% of the offset at
+1 MHz. The error averages out over bursts of random phase. A burst with no energy at the
+carrier, such as a missing burst, gives ``cordic(0, 0)`` and so a large AFC
+step (``afc_word`` = 1,163,700 at the reset IF). The receiver controller
+must ignore the AFC word of a pulse that it did not transmit.
+
+Range of the filter. The nulls remove the image exactly when the IF is a
+quarter of the sample rate (``IF = 0x40000000``, 50 MHz at 200 MS/s). For
+carriers within 2 MHz of that IF the image is at least 30 dB down.
+
+
+Trip lanes
+----------
+
+Lane ``k`` (1 to ``TRIPS``) recoheres the echoes of the pulse sent ``k - 1``
+pulses before the current one. All lanes advance together on ``lane_advance``
+and have no per-stage valid.
+
+NCO
+~~~
+
+Every lane shares one frequency word ``F``. Each lane keeps a phase
+``acc[k]``, the phase of sample 0 of the next word that it takes. For a
+word that is not a trigger entry, the lane mixes sample 0 at ``acc[k]`` and
+sample 1 at ``acc[k] + F``, then sets ``acc[k] = acc[k] + 2F``.
+
+At a release:
+
+* ``F`` takes the staged ``freq`` if the release is the first after reset or
+  starts a block (below), and keeps its value otherwise. Call the result
+  ``F'``.
+* Lane 1 takes ``p = theta0``. Lane ``k > 1`` takes ``p = acc[k-1]`` as it
+  stood before the release, which is the previous pulse's carrier phase at this
+  sample.
+* The trigger word is mixed at ``p`` and ``p + F'``, and ``acc[k] = p + 2F'``.
+
+One frequency serves every pulse and lane of a block, so the phase of an echo
+at a fixed range is the same from pulse to pulse, apart from the difference
+between the pulse's own carrier and ``F`` across the echo's length (about 7
+degrees at the end of a 64-sample echo for 60 kHz of jitter). Running each pulse at its own
+fitted frequency would turn the gate phase by 360 x (f(p+1) - f(p)) x T degrees
+between pulses at delay T. The per-pulse frequency serves only the AFC word and
+the phase referral.
+
+Mixing and gates
+~~~~~~~~~~~~~~~~
+
+For each sample ``s`` (14 bits) of polarization H or V at phase ``p``::
+
+   I = s * cos16(p >> 22)
+   Q = -s * sin16(p >> 22)
+
+Words are numbered from ``w = 0`` at the trigger word. Gate ``n`` of lane ``k``
+covers the words ``D[k][f] + n*G`` to ``D[k][f] + (n+1)*G - 1``, for ``n = 0``
+to ``N - 1``, where ``f`` is the pulse's PRF flag and ``D``, ``G`` and ``N``
+are the lane's shadows. The gate sums, for each polarization, the I and Q
+products of both samples of all its words, in at least 40 bits. The gate
+output is::
+
+   gate I or Q = sat16(rhe(sum, S))
+
+with ``S`` the gate shift. A gate leaves the lane within four advances after
+its last word.
+
+Range delays. Trip ``k``'s echoes were sent ``k - 1`` pulses earlier, so its
+delay in the block with the longer PRT is ``(k - 1) x (PRT_B - PRT_A)`` words
+shorter. Gate ``n`` of trip ``k`` then covers the same range in both blocks.
+The delays are registers, one for each trip and PRF flag.
+
+A gate that has not ended when the next trigger word enters the lane is
+abandoned, and if the pulse is processed the short-pulse status bit is set.
+A pulse must therefore hold ``D + N*G`` words of every trip. Because the lanes
+advance only on new words, the last gate of a pulse leaves only when later
+words arrive.
+
+
+Blocks and pulses
+-----------------
+
+A block starts at each change of the PRF flag, as seen at the releases. The
+lane control keeps, across releases:
+
+* ``seen``: a trigger has been released since ``rst_n``;
+* ``proc``: a flag change has been seen since ``rst_n``;
+* ``cur``: the flag of the last release;
+* ``j``: the pulse index in the block, 1 to ``M + 1``.
+
+At each release with flag ``f``:
+
+1. If not ``seen``: set ``seen``, ``cur = f``. The pulse is not processed.
+2. Else if ``f`` differs from ``cur``: the block starts. If ``proc`` and
+   ``j < M``, the previous block is short: set the short-block status bit and
+   mark a discard. Then set ``proc``, ``cur = f``, ``j = 1`` and copy the
+   configuration into the shadows.
+3. Else, if ``proc``: ``j = min(j + 1, M + 1)``. When ``j`` becomes ``M + 1``
+   the block is long: set the long-block status bit and mark a discard.
+
+``M`` here is the shadow copied at the start of the current block. A pulse is
+processed when ``proc`` and ``j <= M``. Pulses before the first flag change
+after reset are not processed, so a reset in mid-block never pairs pulses of
+two PRTs.
+
+Copied at a block start: gate length ``G``, gate count ``N``, block pulses
+``M``, gate shift ``S``, the range delays and the unfolding ratio. A register
+write therefore takes effect at the next block.
+
+Roles of a processed pulse ``j`` for trip ``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Condition
+   * - lag-0 products accumulated
+     - ``j >= k``; the first, ``j = k``, writes without adding
+   * - lag-1 products accumulated
+     - ``j >= k + 1``; the first, ``j = k + 1``, writes without adding
+   * - previous-pulse store written
+     - ``k <= j < M``
+   * - final: sums go to the moment estimator
+     - ``j = M``
+
+Trip ``k``'s echoes at pulses before ``k`` were sent in the previous block, so
+they are skipped. ``M`` must be at least ``TRIPS + 1``.
+
+Radials. The final pulse of a block gives one radial. The radial number counts
+radials since ``rst_n`` from 0 and is assigned at the release of the final
+pulse. A discard marked since the last radial makes the next radial carry a
+*clear*, which clears the unfolder's flags before it is used. A long block's
+radial has already left, so only the pairing forgets it.
+
+
+Correlator
+----------
+
+For each gate with a lag-0 role the correlator reads the three stores at the
+gate's address, combines and writes back. Trip ``k``'s current gate is
+``(IH, QH, IV, QV)`` and the previous-pulse store gives ``(IH', QH', IV', QV')``.
+
+Products of one pulse::
+
+   pH  = (IH*IH + QH*QH) >> 10                        unsigned
+   pV  = (IV*IV + QV*QV) >> 10                        unsigned
+   r1I = (IH*IH' + QH*QH' + IV*IV' + QV*QV') >> 14
+   r1Q = (QH*IH' - IH*QH' + QV*IV' - IV*QV') >> 14
+   rxI = (IH*IV + QH*QV) >> 13
+   rxQ = (QH*IV - IH*QV) >> 13
+
+Accumulation. Powers saturate at 2^24 - 1 and correlations at the 20-bit signed
+range. The first pulse of a role writes the product without adding the stored
+value. Later pulses write ``sat(stored + product)``. At the final pulse the
+saturated sums go to the moment estimator and nothing is written back to banks
+A and B.
+
+.. list-table:: Store entries
+   :header-rows: 1
+
+   * - Store
+     - Bits 63:48
+     - Bits 47:32
+     - Bits 31:16
+     - Bits 15:0
+   * - Previous pulse
+     - QV
+     - IV
+     - QH
+     - IH
+   * - Bank A
+     - lag-1 Q (20 bits: 63:44)
+     - lag-1 I (20 bits: 43:24)
+     -
+     - H power (24 bits: 23:0)
+   * - Bank B
+     - cross Q (20 bits: 63:44)
+     - cross I (20 bits: 43:24)
+     -
+     - V power (24 bits: 23:0)
+
+Bank A holds the lag-1 sums and the H power, and bank B the cross-polar sums
+and the V power. Each SRAM is read once and written once per gate. Gates come
+at most once every 16 cycles, so the read-modify-write of one gate ends before
+the next gate's read. SRAMs hold no reset state. No result depends on their
+contents before the first write of a block, except where a gate was abandoned
+(see Trip lanes). A later pulse then adds to what the store held before, the
+gate's records in that block are undefined, and the short-pulse status bit
+tells the host to discard the radial.
+
+
+Moment estimator
+----------------
+
+For the final sums of trip ``k`` at gate ``g``, with ``n0 = M - k + 1`` lag-0
+pulses and ``n1 = M - k`` lag-1 pulses::
+
+   (_, m1)  = cordic(R1I, R1Q)
+   (_, mx)  = cordic(RxI, RxQ)
+   power    = L(PH) - L(n0)
+   zdr      = L(PH) - L(PV)
+   velocity = angle16(R1I, R1Q)
+   width    = max(0, L(PH + PV) + L(n1) - L(n0) - L(m1) + 184 - 1024)
+   rhohv    = L(mx) - 184 + 768 - ((L(PH) + L(PV)) >> 1)
+   phidp    = angle16(RxI, RxQ)
+
+Each result is a 16-bit signed value. Logarithms are in Q8 base-2 units. 184 is
+the CORDIC gain in those units, and 1024 and 768 undo the product scalings.
+``width`` is minus the logarithm of the lag-1 correlation coefficient, from
+which the spectrum width follows with the Nyquist velocity. ``rhohv`` is the
+logarithm of the copolar correlation coefficient.
+
+
+Unfolder
+--------
+
+Each trip's radials reach the unfolder gate by gate, in gate order. The trips'
+gates interleave in any order. For each trip the unfolder keeps two flags in
+flip-flops, *A-valid* and *last-valid*, cleared by ``rst_n``.
+
+At the first gate of a radial that carries a clear, both flags of that trip
+are cleared before the gate is used.
+
+Block A radial (flag 0). Each gate's record carries the raw velocity. The
+velocity is written into the trip's block-A field of the store. After the
+radial's last gate, A-valid is set.
+
+Block B radial (flag 1). The radial is *paired* if A-valid is set at its first
+gate. For a paired radial, with ``NA`` the unfolding ratio register
+(``PRT_A : PRT_B = NA : NA + 1``, ``NA`` from 2 to 7), ``vA`` the stored block-A
+velocity and ``vB`` this radial's velocity::
+
+   psi = sign16(vB - vA)                   difference wrapped to 16 bits
+   n   = ((NA + 1) * psi - vB + 2^15) >> 16
+   V   = (vB + n * 2^16) >> 3               16-bit unfolded velocity
+
+``V`` is in units of 8/65536 of block B's velocity interval. Correction of an
+isolated fold error uses the neighbours that exist: ``V`` of gate ``g - 1`` and
+of gate ``g + 1`` of this radial (before their own correction), and the stored
+last-radial velocity of gate ``g`` if last-valid was set at the radial's first
+gate. For each neighbour ``u``, ``k_u = (u - V + 2^12) >> 13``. If there are at
+least two neighbours and all ``k_u`` are equal and not zero, the record carries
+``V + k_u * 2^13`` and the corrected flag. The velocity written to the
+last-radial field is the record's. After the radial's last gate, last-valid is
+set to whether the radial was paired.
+
+An unpaired block B radial carries the raw velocity and writes nothing.
+
+The unfolder closes a radial at its last gate, without waiting for the next
+radial. Where the last gates of a radial were abandoned, the radial closes at
+the first gate of the next radial.
+
+Each trip writes its own half of a velocity store entry through the bit mask.
+Trip ``k`` uses store ``(k - 1) / 2`` and half ``(k - 1) mod 2``.
+
+.. list-table:: Velocity store entry, half h
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 32h+15 : 32h
+     - block-A velocity (raw)
+   * - 32h+31 : 32h+16
+     - last-radial velocity (unfolded)
+
+
+Records and the stream
+----------------------
+
+Each gate of a radial gives a record of two 64-bit beats, in the format that
+the interface description gives. Records of one trip leave in gate order. The
+record FIFO holds 16 whole records and covers short ``m_axis_tready`` stalls. A
+record that finds the FIFO full is dropped whole, and the dropped-record counter
+counts it. Records leave at 2 x TRIPS beats per gate, at most 0.25 beats a
+``clk`` cycle, against the stream's 0.5.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8 ns
+     - skid buffer, fitter, lanes, correlators, moments, unfolder, FIFO
+       write side
+   * - ``aclk``
+     - 16 ns
+     - registers, FIFO read side, stream
+
+Both clocks are defined on their ports in one time base, so every path between
+them is timed as synchronous. No clock is asynchronous and no path between them
+carries a false path.
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is
+asserted asynchronously at its port. Each domain's synchronizer gives two
+resets:
+
+* an asynchronous reset, asserted at once and released two edges after the
+  port rises, for registers that only their own domain reads;
+* a synchronous reset, asserted and released two edges after the port changes,
+  for every register that the other domain reads: the FIFO pointers, the
+  configuration registers, the counters and the status bits.
+
+A reset therefore changes a register that the other domain reads only on a
+clock edge, and that crossing stays timed. ``test_mode`` bypasses both
+synchronizers.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The input is ignored and no new record enters the FIFO. All ``clk``
+       state returns to its reset value, including the counters, the status
+       bits, the high-water mark, the unfolder's flags and the block control.
+       The records in the FIFO are emptied whole. A record whose first beat is
+       on the stream is finished.
+   * - ``aresetn``
+     - The AXI4-Lite port accepts nothing and ``m_axis_tvalid`` is low. The
+       registers return to their defaults, which the ``clk`` shadows copy at
+       the next block start. The FIFO is emptied whole, and a record in
+       progress on the stream is cut.
+   * - both
+     - Both of the above. The FIFO is empty afterwards.
+
+Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles and
+``aresetn`` for at least 8 ``aclk`` cycles. That covers the two synchronizer
+stages, the synchronous reset's own edge and the FIFO pointer update in the
+other domain, with margin. After ``aresetn`` rises the AXI4-Lite port accepts
+its first transfer at the third ``aclk`` edge at the earliest. After ``rst_n``
+rises the first word is accepted at the third ``clk`` edge at the earliest.
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 8 ns, ``aclk`` 16 ns
+   * - ``scan_shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``clk`` and ``aclk`` at 40 ns, in phase
+
+Every flip-flop is scanned. There are 16 chains, each within one clock domain,
+stitched by location after global placement. Clock gates (``sg13g2_slgcp_1``)
+take ``scan_en`` on their test input and sit on the correlator, moment and
+unfolder pipelines of each trip.
+
+
+Rates and limits
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Input rate
+     - at most four valid words in any five cycles
+   * - Gate length ``G``
+     - 16 to 256 words
+   * - Gate count ``N``
+     - 1 to 512
+   * - Block pulses ``M``
+     - ``TRIPS + 1`` to 1023
+   * - Fit latency
+     - 70 cycles from the last burst sample, bound 104
+   * - Shortest accepted trigger spacing
+     - ``t31 - t0 + 71`` cycles: 102 at one word a cycle, 109 or 110 at four
+       words in five
+   * - Peak occupancy at the shortest spacing and four words in five
+     - about 0.8 x 110 = 88 words, at most 0.8 x (40 + 104) = 116 at any PRT
+
+The lanes advance one word a cycle and the input brings at most 0.8, so in a
+steady run the lanes catch up and wait at each trigger entry. The release
+then comes exactly 70 cycles after the last burst sample, and the words
+waiting at the release are those that arrived since the trigger.
+
+The lanes stop only at a trigger entry, and only until its fit is staged. At
+most ``32 + 70`` words can arrive between an accepted trigger and its release,
+even at one word a cycle, and the lanes then run at one word a cycle while the
+input brings no more than that. Occupancy therefore never exceeds about 104
+words, the buffer of 256 never fills, and the drop logic and its counter are a
+guard that the ports cannot reach. The release latency is 70 at every pulse.
+
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - 512x64 read data to its capture flip-flop
+     - 8.0 - 0.24 - 1.05 x 6.5 = 0.93 ns for wire, skew and setup
+   * - 2P 256x32 read data to its capture flip-flop
+     - 8.0 - 0.24 - 1.05 x 5.3 = 2.2 ns
+   * - ``lane_advance`` register to every lane register
+     - one cycle, about 7.3 ns after derates, no exception
+   * - NCO phase accumulator, 32-bit add with load
+     - one cycle
+   * - Input port to first register
+     - 8.0 - 3.2 - 0.24 = 4.56 ns
+
+SRAM read data goes straight into a flip-flop placed at the macro's pins. The
+SRAMs' input hold times are large even at the slow corner (0.85 ns on address,
+1.05 ns on data and mask), so every SRAM input gets hold padding near the
+macro.
