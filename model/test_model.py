@@ -1,0 +1,241 @@
+import math
+from fractions import Fraction
+
+import numpy as np
+import pytest
+
+import rcp_model as rcp
+import signals as sig
+
+IF_WORD = 0x40000000
+
+
+def turns(phase16):
+    return phase16 / 65536
+
+
+def wrap_turns(x):
+    return (x + 0.5) % 1.0 - 0.5
+
+
+def scenario(flags, prt, targets, config, offset_hz=400e3, jitter_hz=50e3, noise=8.0,
+             seed=1, tail_words=64, trips=2, debug=False, pattern=None):
+    """Run the model on pulses whose PRT, in words, follows each pulse's flag."""
+    words = [8]
+    for flag in flags[:-1]:
+        words.append(words[-1] + prt[flag])
+    total = words[-1] + prt[flags[-1]] + tail_words
+    pulses = sig.magnetron(words, flags, offset_hz=offset_hz, jitter_hz=jitter_hz, seed=seed)
+    signal = sig.synthesize(pulses, targets, total, seed=seed + 100, noise=noise)
+    stim = sig.stimulus(signal, pattern or sig.valid_pattern(5), writes=sig.config_writes(0, **config))
+    result = rcp.Model(trips=trips, debug=debug).run(stim)
+    return result, pulses
+
+
+def records_of(result, trip, radial):
+    fields = [rcp.unpack_record(r) for r in result.records[trip - 1]]
+    return {f["gate"]: f for f in fields if f["radial"] == radial}
+
+
+# arithmetic against its real-valued meaning
+
+def test_table_is_sine():
+    for a in range(1024):
+        exact = 32767 * math.sin(2 * math.pi * (a + 0.5) / 1024)
+        assert abs(rcp.sin16(a) - exact) <= 0.5
+        assert rcp.cos16(a) == rcp.sin16((255 - a) & 1023)
+
+
+def test_cordic_angle_and_gain():
+    rng = np.random.default_rng(7)
+    for _ in range(300):
+        x, y = (int(v) for v in rng.integers(-2**22, 2**22, size=2))
+        if abs(x) + abs(y) < 2**16:
+            continue
+        z, m = rcp.cordic(x, y)
+        error = wrap_turns(z / 2**32 - math.atan2(y, x) / (2 * math.pi))
+        assert abs(error) < 2e-5
+        assert abs(m / (1.6467602581 * math.hypot(x, y)) - 1) < 2e-4
+
+
+def test_log_is_piecewise_linear():
+    assert rcp.L(0) == 0
+    for x in list(range(1, 3000)) + [2**k + d for k in range(12, 26) for d in (-1, 0, 1, 12345)]:
+        assert 0 <= math.log2(x) - rcp.L(x) / 256 < 0.0901
+
+
+def test_rounding_half_to_even():
+    for x in range(-600, 600):
+        for s in range(0, 6):
+            assert rcp.rhe(x, s) == round(Fraction(x, 2**s))
+
+
+def test_lane_vector_matches_scalar():
+    rng = np.random.default_rng(3)
+    words = [int(w) for w in rng.integers(0, 2**56, size=64, dtype=np.uint64)]
+    packed = np.array(words, dtype=np.int64)
+    fields = tuple(((packed >> s) & 0x3FFF ^ 0x2000) - 0x2000 for s in (0, 14, 28, 42))
+    phase, freq = 0x12345678, 0x41234567
+    out = rcp.lane_gates(fields, 0, 64, phase, freq, 16, 16, 3, 11)
+    assert out.shape == (3, 4)
+    for n in range(3):
+        start = 16 + 16 * n
+        first = (phase + 2 * start * freq) & rcp.MASK32
+        sums = rcp.gate_sums(words[start:start + 16], first, freq)
+        assert tuple(int(v) for v in out[n]) == rcp.gate_output(sums, 11)
+
+
+# burst fitter
+
+OFFSETS = [-2.0e6, -1.3e6, -0.6e6, -0.1e6, 0.4e6, 1.0e6, 1.7e6, 2.0e6]
+
+
+@pytest.mark.parametrize("offset", OFFSETS)
+def test_afc_tracks_burst_offset(offset):
+    expected = sig.afc_expected(offset)
+    values = []
+    for phase in np.linspace(0, 2 * math.pi, 8, endpoint=False):
+        theta0, freq, afc, delta = rcp.fit(sig.burst_signal(offset, phase), IF_WORD)
+        value = rcp.signed(afc, 24)
+        values.append(value)
+
+        # the image left by the boxcar moves single fits by up to 1.5 %
+        assert abs(value - expected) <= 0.02 * abs(expected) + 40
+        assert freq == (IF_WORD + delta) & rcp.MASK32
+        assert abs(wrap_turns(theta0 / 2**32 - phase / (2 * math.pi))) < 3 / 360
+    assert abs(np.mean(values) - expected) <= 0.01 * abs(expected) + 40
+
+
+def test_afc_word_timing_in_run():
+    result, _ = scenario([1, 1, 0], {0: 120, 1: 120}, [], dict(shift=18),
+                         offset_hz=1.0e6, jitter_hz=0)
+    assert len(result.afc) == 3
+    for (cycle, afc), (t0, t31, release) in zip(result.afc, result.pulses):
+        assert cycle == t31 + 70
+        assert abs(rcp.signed(afc, 24) - 83886) <= 0.02 * 83886
+
+
+# recoherence
+
+def test_recohered_phase_is_stable():
+    prt = 300
+    flags = sig.block_flags([(1, 2), (0, 8), (1, 1)])
+    targets = [
+        sig.Target(delay=200, amplitude=1500),
+        sig.Target(delay=prt + 120, amplitude=1500),
+    ]
+    config = dict(length=16, gates=16, pulses=8, shift=18)
+    result, _ = scenario(flags, {0: prt, 1: prt}, targets, config,
+                         offset_hz=400e3, jitter_hz=60e3, debug=True)
+    for trip, gate in ((1, 13), (2, 8)):
+        phases = []
+        for pulse in result.gates[trip - 1]:
+            if pulse["processed"] and pulse["flag"] == 0 and pulse["index"] >= trip:
+                ih, qh, _, _ = dict(pulse["gates"])[gate]
+                phases.append(math.atan2(qh, ih) / (2 * math.pi))
+        assert len(phases) >= 6
+        steps = [wrap_turns(b - a) for a, b in zip(phases, phases[1:])]
+        assert max(abs(s) for s in steps) * 360 < 6
+
+
+# moments
+
+def test_velocity_of_known_doppler():
+    prt = 200
+    doppler = 0.23 * sig.FS / (2 * prt)
+    flags = sig.block_flags([(1, 2), (0, 8), (1, 1)])
+    targets = [
+        sig.Target(delay=80, amplitude=1500, extent=24, doppler_hz=doppler),
+        sig.Target(delay=prt + 60, amplitude=1500, doppler_hz=-doppler),
+    ]
+    config = dict(length=16, gates=10, pulses=8, shift=18)
+    result, _ = scenario(flags, {0: prt, 1: prt}, targets, config, jitter_hz=40e3)
+    expected = 0.23
+    trip1 = records_of(result, 1, 0)
+    for gate in (6, 7):
+        assert abs(wrap_turns(turns(trip1[gate]["velocity"]) - expected)) < 0.005
+        assert trip1[gate]["width"] < 40
+    trip2 = records_of(result, 2, 0)
+    assert abs(wrap_turns(turns(trip2[4]["velocity"]) + expected)) < 0.005
+
+
+def test_dual_prf_unfolds_beyond_nyquist():
+    prt_a, prt_b = 240, 320
+    true_turns = 1.3
+    doppler = true_turns * sig.FS / (2 * prt_b)
+    flags = sig.block_flags([(1, 2), (0, 6), (1, 6), (0, 1)])
+    targets = [sig.Target(delay=64, amplitude=1500, extent=96, doppler_hz=doppler)]
+    config = dict(length=16, gates=12, pulses=6, shift=18, ratio=3)
+    result, _ = scenario(flags, {0: prt_a, 1: prt_b}, targets, config, jitter_hz=40e3)
+    block_a = records_of(result, 1, 0)
+    block_b = records_of(result, 1, 1)
+    assert result.radials == 2
+    for gate in range(5, 10):
+        raw_a = turns(block_a[gate]["velocity"])
+        assert abs(wrap_turns(raw_a - true_turns * prt_a / prt_b)) < 0.01
+        record = block_b[gate]
+        assert record["unfolded"] == 1 and record["flag"] == 1
+        assert abs(record["velocity"] / 8192 - true_turns) < 0.01
+
+
+# front end timing
+
+def test_skid_high_water_and_latency():
+    pattern = sig.valid_pattern(5)
+    trigger_cycles = [10 + 115 * n for n in range(16)]
+    words = sig.words_at_cycles(trigger_cycles, pattern * 500)
+    flags = sig.block_flags([(1, 2), (0, 7), (1, 7)])
+    pulses = sig.magnetron(words, flags, offset_hz=200e3, jitter_hz=50e3, seed=5)
+    signal = sig.synthesize(pulses, [], words[-1] + 120, seed=6, noise=20.0)
+    stim = sig.stimulus(signal, pattern, lead=0, writes=sig.config_writes(0, gates=4, pulses=7))
+    result = rcp.Model().run(stim)
+
+    # the lanes wait at each trigger entry, so the buffer peaks with every
+    # word that arrived from the trigger up to its release
+    valid_input = [c + 1 for c, entry in enumerate(stim["cycles"]) if entry[0]]
+    peak = 0
+    assert len(result.pulses) == 16
+    for t0, t31, release in result.pulses:
+        first = valid_input.index(t0)
+        assert t31 == valid_input[first + 31]
+        assert release - t31 == 70
+        peak = max(peak, sum(1 for c in valid_input if t0 <= c < t31 + 70))
+    assert result.release_latency_max == 70
+    assert result.high_water == peak
+    assert 86 <= result.high_water <= 89
+    assert result.dropped_words == 0 and result.rejected_triggers == 0
+
+
+def test_early_trigger_is_rejected():
+    pattern = sig.valid_pattern(5)
+    words = sig.words_at_cycles([10, 80, 200], pattern * 100)
+    pulses = sig.magnetron(words, [1, 1, 1], seed=2)
+    signal = sig.synthesize(pulses, [], words[-1] + 100, seed=3)
+    result = rcp.Model().run(sig.stimulus(signal, pattern, lead=0))
+    assert result.rejected_triggers == 1
+    assert result.status[0x100] & rcp.REJECTED_TRIGGER
+    assert len(result.pulses) == 2
+
+
+def test_words_wait_three_cycles():
+    signal = sig.synthesize([], [], 200, seed=1, noise=30.0)
+    for pattern, level in ((None, 3), (sig.valid_pattern(5), 3), (sig.valid_pattern(2, 1, 2), 2)):
+        result = rcp.Model().run(sig.stimulus(signal, pattern))
+        assert result.high_water == level
+
+
+def test_dual_prf_second_trip_with_range_delays():
+    prt_a, prt_b = 240, 320
+    true_turns = -1.3
+    doppler = true_turns * sig.FS / (2 * prt_b)
+    flags = sig.block_flags([(1, 2), (0, 6), (1, 6), (0, 1)])
+    targets = [sig.Target(delay=prt_a + 96, amplitude=1500, extent=64, doppler_hz=doppler)]
+    delays = {(1, 0): 0, (1, 1): 0, (2, 0): prt_b - prt_a, (2, 1): 0}
+    config = dict(length=16, gates=8, pulses=6, shift=18, ratio=3, delays=delays)
+    result, _ = scenario(flags, {0: prt_a, 1: prt_b}, targets, config, jitter_hz=40e3)
+    block_a = records_of(result, 2, 0)
+    block_b = records_of(result, 2, 1)
+    for gate in range(1, 7):
+        assert abs(block_a[gate]["power"] - block_b[gate]["power"]) < 64
+        assert block_b[gate]["unfolded"] == 1 and block_b[gate]["trip"] == 2
+        assert abs(block_b[gate]["velocity"] / 8192 - true_turns) < 0.01
