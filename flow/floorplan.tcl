@@ -1,0 +1,143 @@
+set start netlist
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# outline, core on the grid of sites and rows
+set core_area [list \
+    [expr {ceil($core_margin / $site_width) * $site_width}] \
+    [expr {ceil($core_margin / $row_height) * $row_height}] \
+    [expr {floor(($die_width - $core_margin) / $site_width) * $site_width}] \
+    [expr {floor(($die_height - $core_margin) / $row_height) * $row_height}]]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_area
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# tracks on the cells' grid from metal 1 to 5, the kit's on the top metals
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+set_routing_layers -signal $signal_layers
+
+# macros by kind
+set correlator_macros {}
+set skid_macros {}
+set velocity_macros {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $two_port_sram} {
+        lappend skid_macros $inst
+    } elseif {$master eq $single_port_sram && [regexp {u_trip\\?\[(\d+)\\?\]} $name -> index]} {
+        dict lappend correlator_macros $index $inst
+    } elseif {$master eq $single_port_sram} {
+        lappend velocity_macros $inst
+    }
+}
+if {[llength $skid_macros] != 2} {
+    error "expected two skid buffer macros, found [llength $skid_macros]"
+}
+
+# macros sit on the site grid, and place_macro takes the lower left corner of the turned outline
+proc snap_x {x} {
+    global core_left site_width
+    expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}
+}
+
+# one row of correlator stores per trip in index order, pins facing the central band
+set trip 0
+foreach index [lsort -integer [dict keys $correlator_macros]] {
+    incr trip
+    set macros [dict get $correlator_macros $index]
+    if {![dict exists $trip_rows $trip]} {
+        error "no macro row for trip $trip"
+    }
+    set side [dict get $trip_rows $trip]
+    set orientation [dict get $row_orientation $side]
+    set ordered {}
+    foreach store $correlator_stores {
+        foreach inst $macros {
+            if {[string match "*.$store.*" [$inst getName]]} {
+                lappend ordered $inst
+            }
+        }
+    }
+    if {[llength $ordered] != [llength $macros]} {
+        error "trip $trip has stores outside of $correlator_stores"
+    }
+    set x $row_start_x
+    foreach inst $ordered {
+        set master [$inst getMaster]
+        set width [ord::dbu_to_microns [$master getWidth]]
+        set height [ord::dbu_to_microns [$master getHeight]]
+        set y [expr {$side eq "north" ? $core_top - $height : $core_bottom}]
+        place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orientation -exact
+        set x [expr {$x + $width + $macro_spacing}]
+    }
+}
+
+# skid buffer pair against the west edge, pins facing the channel where the samples enter
+set skid_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $skid_macros]
+set skid_height [ord::dbu_to_microns [[[lindex $skid_macros 0] getMaster] getHeight]]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+set channel_bottom [expr {$core_middle - $skid_channel / 2}]
+set channel_top [expr {$core_middle + $skid_channel / 2}]
+place_macro -macro_name [[lindex $skid_macros 0] getName] -location [list $core_left $channel_top] -orientation R0 -exact
+place_macro -macro_name [[lindex $skid_macros 1] getName] \
+    -location [list $core_left [expr {$channel_bottom - $skid_height}]] -orientation MX -exact
+
+# velocity stores against the east edge, the first centred on the middle, pins facing south
+set velocity_y $core_middle
+foreach inst $velocity_macros {
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set velocity_y [expr {$velocity_y - $height / 2}]
+    place_macro -macro_name [$inst getName] -location [list [snap_x [expr {$core_right - $width}]] $velocity_y] -orientation R0 -exact
+    set velocity_y [expr {$velocity_y + $height + $macro_spacing + $height / 2}]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# keep-outs: no rows in the channels between stores, a strip beside every pin face
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# pins: samples in the skid channel, afc below it, stream under the velocity store, the rest in the south-west opening
+set lowest_skid [ord::dbu_to_microns [[[lindex $skid_macros 1] getBBox] yMin]]
+set first_velocity [lindex $velocity_macros 0]
+set velocity_bottom [ord::dbu_to_microns [[$first_velocity getBBox] yMin]]
+set south_row_start [expr {$row_start_x - $south_opening_margin}]
+set regions [dict create \
+    rx_* "left:[expr {$channel_bottom - $rx_pin_overhang}]-[expr {$channel_top + $rx_pin_overhang}]" \
+    afc_* "left:[expr {$lowest_skid - [lindex $afc_pin_drop 1]}]-[expr {$lowest_skid - [lindex $afc_pin_drop 0]}]" \
+    m_axis_* "right:[expr {$velocity_bottom - [lindex $stream_pin_drop 1]}]-[expr {$velocity_bottom - [lindex $stream_pin_drop 0]}]"]
+foreach {side patterns} $pin_sides {
+    foreach pattern $patterns {
+        if {[dict exists $regions $pattern]} {
+            set region [dict get $regions $pattern]
+        } elseif {$side eq "bottom"} {
+            set region "bottom:[expr {$core_left + $south_opening_margin}]-$south_row_start"
+        } else {
+            set region "$side:*"
+        }
+        set names {}
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+            }
+        }
+        set_io_pin_constraint -pin_names $names -region $region
+    }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+report_design_area
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

@@ -1,0 +1,25 @@
+set start 3_pdn
+source flow/setup.tcl
+file mkdir $build_dir/reports
+
+global_placement -timing_driven -density $place_density
+
+source flow/chains.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/place_setup.rpt
+report_checks -path_delay max -digits 3 >> $build_dir/reports/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_limits.rpt
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def

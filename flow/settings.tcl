@@ -1,0 +1,105 @@
+# run
+set design sagato_rcp
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set netlist build/synth/$design.v
+set sdc constraints/flow.sdc
+
+# cells from the flow platform, as sign-off reads them. Memories come from the kit, because the platform's
+# copy of the 512x64 view limits read data to 6.4e-14 pF, a value meant in farads.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set platform_rc $platform/setRC.tcl
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set corners {slow fast}
+set corner_names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
+set macro_corner_names [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+set single_port_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set two_port_sram RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters [list $single_port_sram $two_port_sram]
+set macro_lefs [lmap macro $macro_masters { string cat $kit/sg13g2_sram/lef/$macro.lef }]
+set corner_libs {}
+foreach corner $corners {
+    dict lappend corner_libs $corner $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
+    foreach macro $macro_masters {
+        dict lappend corner_libs $corner $kit/sg13g2_sram/lib/${macro}_[dict get $macro_corner_names $corner].lib
+    }
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# floorplan
+set die_width 2930.0
+set die_height 1980.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_margin 40.0
+set utilization_target 66
+set signal_layers Metal1-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# macro rows: trip 1 north, trip 2 south, stores in data-flow order
+set row_start_x 400.0
+set macro_spacing 40.0
+set trip_rows [dict create 1 north 2 south]
+set row_orientation [dict create north R0 south MX]
+set correlator_stores {u_prev u_acc_a u_acc_b}
+set skid_channel 100.0
+set macro_halo_x 20.0
+set macro_halo_y 10.0
+
+# pins by edge, with the afc pins a span below the skid pair and the stream pins below the velocity store
+set pin_sides [dict create \
+    left {rx_* afc_*} \
+    right {m_axis_*} \
+    bottom {s_axil_* trig_* clk aclk rst_n aresetn scan_en test_mode scan_in* scan_out*}]
+set south_opening_margin 10.0
+set rx_pin_overhang 10.0
+set afc_pin_drop {20.0 120.0}
+set stream_pin_drop {20.0 160.0}
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set ring_layers {Metal5 TopMetal1}
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set macro_strap_layer Metal5
+set macro_strap_width 3.0
+set macro_strap_pitch 15.0
+set macro_strap_offset 4.0
+
+# scan
+set scan_chains 16
+set scan_twins [dict create \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2]
+set scan_out_buffer sg13g2_buf_2
+set asynchronous_inputs {rst_n aresetn}
+set scan_band_height 30.0
+
+# placement
+set place_density 0.65
+
+# clock tree
+set clock_ports {clk aclk}
+set clock_gate_cells {sg13g2_slgcp_1}
+set macro_clock_pins {A_CLK B_CLK}
+set macro_clock_buffer sg13g2_buf_4
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 250.0
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cluster_size 8
+set cluster_diameter 60.0
+set max_skew 0.12
+set hold_margin 0.1
