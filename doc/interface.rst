@@ -350,7 +350,12 @@ response is OKAY. ``s_axil_wstrb`` selects the bytes written.
 RW registers from 0x010 to 0x07C are configuration. They are reset by
 ``aresetn`` and copied into the ``clk`` shadows at each block start, so a write
 takes effect at the next block. Registers from 0x100 on are status of the
-``clk`` domain, reset by ``rst_n``.
+``clk`` domain, reset by ``rst_n``. Reserved bits read as zero. Values out of
+a field's range are stored as written and are not clamped. A counter read
+returns the value at the ``aclk`` edge of the read handshake. After
+``aresetn`` rises, ``s_axil_arready`` and the write path wake on the first
+edge after the synchronizer releases, so the first transfer is taken at the
+fourth ``aclk`` edge.
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -382,9 +387,11 @@ Requests that meet
    * - Write address and data
      - A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
        both high. Either may come first. ``s_axil_awready`` and
-       ``s_axil_wready`` rise together for one cycle, and ``s_axil_bvalid``
-       follows on the next edge and holds until ``s_axil_bready``. No new write
-       is taken while ``s_axil_bvalid`` is high.
+       ``s_axil_wready`` rise together on the edge after both valids are
+       seen, for one cycle. The write is taken on the next edge, where
+       ``s_axil_bvalid`` rises, and ``s_axil_bvalid`` holds until
+       ``s_axil_bready``. No new write is taken while ``s_axil_bvalid`` is
+       high.
    * - Read and write of one register in the same cycle
      - The read returns the value before the write.
    * - Read and write handshakes in the same cycle
@@ -393,9 +400,11 @@ Requests that meet
      - ``s_axil_arready`` is high while no read data waits. ``s_axil_rvalid``
        rises on the edge after the address and holds until ``s_axil_rready``.
    * - Status bit set by hardware while software clears it
-     - The clear reaches the ``clk`` domain as a one-cycle pulse within two
-       ``clk`` cycles after the write. If hardware sets the bit in that cycle,
-       the bit stays set.
+     - The clear acts on the first ``clk`` edge after the ``aclk`` edge that
+       takes the write, with the mask in ``s_axil_wdata[5:0]`` under
+       ``s_axil_wstrb[0]``. If hardware sets the bit in that cycle, the bit
+       stays set. A clear written while ``rst_n`` holds the ``clk`` domain in
+       reset has no effect.
    * - Configuration write during a block
      - Takes effect at the next block start. The running block keeps its
        shadows.

@@ -563,6 +563,20 @@ The unfolder closes a radial at its last gate, without waiting for the next
 radial. Where the last gates of a radial were abandoned, the radial closes at
 the first gate of the next radial.
 
+Widths and edges. ``V`` and the corrected velocity are taken modulo 2^16
+(only ``NA`` = 7 can leave that range). ``k_u`` uses the full difference, not
+a 16-bit one. A gate is the first of a radial when no radial of its trip is
+open or its radial number differs from the open one. At such a gate the open
+radial is closed first, then the clear is applied, then pairing is decided.
+Block-A radials leave last-valid alone and block-B radials leave A-valid
+alone. Records of block-A and unpaired block-B radials carry unfolded and
+corrected at 0.
+
+A radial none of whose gates reaches the unfolder, because every gate of its
+final pulse was abandoned, has no effect and its clear is lost. The next
+radial can then pair with a discarded block. The short-pulse status bit marks
+that case.
+
 Each trip writes its own half of a velocity store entry through the bit mask.
 Trip ``k`` uses store ``(k - 1) / 2`` and half ``(k - 1) mod 2``.
 
@@ -584,7 +598,9 @@ Each gate of a radial gives a record of two 64-bit beats, in the format that
 the interface description gives. Records of one trip leave in gate order. The
 record FIFO holds 16 whole records and covers short ``m_axis_tready`` stalls. A
 record that finds the FIFO full is dropped whole, and the dropped-record counter
-counts it. Records leave at 2 x TRIPS beats per gate, at most 0.25 beats a
+counts it. With records waiting and ``m_axis_tready`` high, beats leave on
+consecutive ``aclk`` edges, one record every two. Records leave at 2 x TRIPS
+beats per gate, at most 0.25 beats a
 ``clk`` cycle, against the stream's 0.5.
 
 
@@ -641,6 +657,12 @@ synchronizers.
        progress on the stream is cut.
    * - both
      - Both of the above. The FIFO is empty afterwards.
+
+``rst_n`` empties the FIFO on the edge at which its synchronous reset takes
+effect, two ``clk`` edges after the port falls. A record moved into the output
+register by then is sent whole. While the ``aclk`` side is in reset, records
+written by the ``clk`` side are discarded and not counted. With both sides in
+reset both pointers go to 0.
 
 Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles and
 ``aresetn`` for at least 8 ``aclk`` cycles. That covers the two synchronizer
@@ -732,3 +754,87 @@ SRAM read data goes straight into a flip-flop placed at the macro's pins. The
 SRAMs' input hold times are large even at the slow corner (0.85 ns on address,
 1.05 ns on data and mask), so every SRAM input gets hold padding near the
 macro.
+
+
+Physical plan
+-------------
+
+Size
+~~~~
+
+At ``TRIPS`` = 2 the block synthesizes to about 126,000 cells with 13,600
+registers and holds nine SRAMs. That is 20% above the first estimate of
+105,000, because the moment estimator's two pipelined CORDICs and the fitter's
+captured burst with its mixers are larger than estimated. ``TRIPS`` = 3 does
+not fit the 7 mm2 ceiling, and ``TRIPS`` = 2 is nearer the estimate than
+``TRIPS`` = 1 (the run record ``runs/synthesis_trips.rst``).
+
+.. list-table:: Area at TRIPS = 2
+   :header-rows: 1
+
+   * - Item
+     - mm2
+   * - Seven 512x64 (784.5 x 191.3 um) and two 2P 256x32 (702.8 x 137.0 um)
+     - 1.050 + 0.193 = 1.243
+   * - Cells after synthesis
+     - 1.720
+   * - Scan, 15 um2 on each of 13,600 registers
+     - 0.204
+   * - Clock tree, repair and hold buffers, about 18% of the cells
+     - 0.346
+   * - Placed total
+     - 3.513
+   * - Core at 66% utilization
+     - 5.32 (2.83 x 1.88 mm)
+   * - Die with a 40 um margin
+     - 5.70 (2.91 x 1.96 mm)
+
+The first outline is 2930 x 1980 um, a little larger than derived, so that
+the macro rows and the skid channel fit with their halos. It is fixed at RTL
+freeze from the routed utilization.
+
+Floorplan
+~~~~~~~~~
+
+Data flows from west to east, so the die is wide in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North row
+     - trip 1's previous-pulse store and accumulator banks A and B, R0 with
+       pins facing south, 40 um apart, from x = 400 um eastwards
+   * - South row
+     - trip 2's three stores, MX with pins facing north, placed alike
+   * - West middle
+     - the skid buffer pair, one R0 and one MX, pins facing a 100 um channel
+       where the ``rx_`` ports enter
+   * - South-west opening
+     - the south pins (AXI4-Lite, trigger, scan, clocks, resets) and the
+       register block
+   * - Central band, west half
+     - skid read logic, burst fitter and the lane front ends of every trip
+   * - Central band, under each row
+     - that trip's correlator and moment estimator
+   * - East
+     - the velocity store against the east edge, the unfolder and the FIFO
+       beside the stream pins
+
+Signals use Metal1 to Metal5. Metal1 to Metal4 are blocked over the SRAMs.
+The grid uses horizontal Metal1 rails, vertical TopMetal1 straps, which are
+also the block's supply pins, and horizontal Metal5 straps over the SRAMs
+that cross their vertical Metal4 supply pins. The ring is on Metal5 and
+TopMetal1. TopMetal2 carries nothing of the block.
+
+Clocking
+~~~~~~~~
+
+Both clocks enter in the south-west opening. Each runs as a trunk to the die
+centre and is built as a tree from there, with at most eight loads on any
+driver. The SRAM clock pins hang on the register tree, not on a tree of their
+own, so an SRAM is clocked with the flip-flops that capture its read data.
+Clock gates sit with the registers that they drive. Scan uses 16 chains, 15 on
+``clk`` and one on ``aclk``, stitched by location, and no chain ends on the
+first stage of a synchronizer.

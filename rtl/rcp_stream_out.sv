@@ -31,7 +31,7 @@ module rcp_stream_out (
   assign drop = rst_sync_n & rec_valid & full;
 
   // write side
-  // The storage has no reset because the read side takes an entry only after its pointer has passed it.
+  // The storage has no reset because the read side takes an entry only after the write pointer has passed it.
   always_ff @(posedge clk) begin
     if (write) begin
       fifo[write_ptr[3:0]] <= rec_data;

@@ -345,8 +345,8 @@ module rcp_unfolder #(
 
   assign store_wmask = {{16{store_field[3]}}, {16{store_field[2]}}, {16{store_field[1]}}, {16{store_field[0]}}};
 
-  // Reads and block-A writes go out on the cycle after an issue, and write-backs two cycles after the
-  // record, so every issue lands on one cycle parity and every write-back on the other.
+  // Issues come only on even cycles, so reads and block-A writes reach the store on odd cycles. Write-backs
+  // wait one extra cycle to land on even cycles, and the single port never sees two accesses at once.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_enable <= '0;
