@@ -44,7 +44,7 @@ clean:
 # checks that need no layout
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: test-model function early ci
+.PHONY: test-model function early ci picture
 
 test-model:
 	python3 -m pytest -q model
@@ -57,3 +57,8 @@ early: $(FLOW_DIR)/4_place.odb
 
 # what every landing runs
 ci: test-model function place check-floorplan check-floorplan-selftest early
+
+# layout picture for the documents
+picture: $(FLOW_DIR)/4_place.odb
+	DEF=$(FLOW_DIR)/4_place.def PNG=build/placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > build/picture.log 2>&1
+	convert build/placed.png -resize 800x -colors 64 doc/figures/placed.png
