@@ -26,6 +26,7 @@ module sagato_rcp_tb;
   localparam int META_COLLISIONS = 10 + TRIPS;
   localparam int META_RESET_WAITING = 11 + TRIPS;
   localparam int META_RESET_HALF = 12 + TRIPS;
+  localparam int META_QUEUED = 13 + TRIPS;
 
   localparam int FLAG_FIGURES = 0;
   localparam int FLAG_RECORD_DROPS = 1;
@@ -145,6 +146,7 @@ module sagato_rcp_tb;
   int collisions_expected;
   int reset_waiting_expected;
   int reset_half_expected;
+  int queued_expected;
   bit figures;
   bit record_drops;
 
@@ -221,6 +223,7 @@ module sagato_rcp_tb;
     collisions_expected = int'(meta[META_COLLISIONS]);
     reset_waiting_expected = int'(meta[META_RESET_WAITING]);
     reset_half_expected = int'(meta[META_RESET_HALF]);
+    queued_expected = int'(meta[META_QUEUED]);
     figures = meta[META_FLAGS][FLAG_FIGURES];
     record_drops = meta[META_FLAGS][FLAG_RECORD_DROPS];
     lfsr = meta[META_SEED] | 32'h1;
@@ -337,6 +340,11 @@ module sagato_rcp_tb;
   int          last_beat_cycle = 0;
   int          targets_seen = 0;
   bit          target_hit [MAX_TARGETS];
+
+  // records queued at the end of a stall
+  bit          queue_window_before = 1'b0;
+  int          queue_beats = 0;
+  int          queue_moved = 0;
 
   // resets that meet a record on the stream
   bit          rst_n_before = 1'b0;
@@ -495,6 +503,11 @@ module sagato_rcp_tb;
         aclk_reset_seen = 1'b1;
         aclk_since_reset = 0;
       end
+      if (cycle < n_cycles && stim[cycle][7] && !queue_window_before) begin
+        queue_beats = 2 * queued_expected;
+        queue_moved = 0;
+      end
+      queue_window_before = cycle < n_cycles && stim[cycle][7];
       check_stream();
       check_register_port();
       if (aresetn) begin
@@ -527,7 +540,18 @@ module sagato_rcp_tb;
       end
       beat_pending = 1'b0;
       beat_index = 1'b0;
+      queue_beats = 0;
       return;
+    end
+
+    // the next beat of a queued record is valid on the edge after the last one moved, whatever
+    // m_axis_tready does, so with m_axis_tready high the beats leave on consecutive edges
+    if (queue_moved > 0 && queue_moved < queue_beats && !m_axis_tvalid) begin
+      fail($sformatf("m_axis_tvalid low after %0d of %0d queued beats", queue_moved, queue_beats));
+      queue_beats = 0;
+    end
+    if (m_axis_tvalid && m_axis_tready && queue_moved < queue_beats) begin
+      queue_moved++;
     end
 
     if (beat_pending && !m_axis_tvalid) begin
@@ -965,6 +989,10 @@ module sagato_rcp_tb;
     if (collisions_seen < collisions_expected) begin
       fail($sformatf("%0d same-edge read and write collisions seen, %0d needed", collisions_seen,
                      collisions_expected));
+    end
+
+    if (queue_moved < 2 * queued_expected) begin
+      fail($sformatf("%0d of %0d queued beats left back to back", queue_moved, 2 * queued_expected));
     end
 
     if (reset_waiting < reset_waiting_expected || reset_half < reset_half_expected) begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Build the testbench cases in tests/cases from the stimulus synthesis and the reference model."""
 
+import dataclasses
 import random
 import shutil
 import sys
@@ -10,7 +11,8 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import signals  # noqa: E402
-from rcp_model import CONFIG_DEFAULTS, Model, delay_address, signed, unpack_record  # noqa: E402
+from rcp_model import (CONFIG_DEFAULTS, Model, burst_samples, delay_address, fit_sums, signed,  # noqa: E402
+                       unpack_record)
 
 TRIPS = 2
 CASES = ROOT / "tests" / "cases"
@@ -27,6 +29,7 @@ RESET = 1 << 3
 ARESET = 1 << 4
 STALL = 1 << 5
 SINGLE_BEAT = 1 << 6
+QUEUED = 1 << 7
 
 # op kinds
 OP_WRITE = 1
@@ -80,6 +83,10 @@ class Run:
         self.expect_targets = []
         self.guards = []
         self.marks = []
+        self.carriers = {}
+        self.fit_resets = []
+        self.queued = 0
+        self.queue_checks = []
 
     @property
     def now(self):
@@ -130,6 +137,15 @@ class Run:
         self.mark(first, last, RESET)
         self.idle(after)
         return first, last
+
+    def reset_in_fit(self, flag, offset, length=8):
+        """A pulse of exactly 32 words whose fit is cut by rst_n offset cycles after its last burst word."""
+        trigger = self.pulse(flag, 40)
+        # the 32nd word is on the ports in cycle trigger + 38, so t31 is trigger + 39
+        t31 = trigger + 39
+        first, _ = self.reset(length, before=t31 + offset - self.now)
+        self.fit_resets.append((trigger, first, offset))
+        return first
 
     def areset(self, first, length):
         """aresetn alone, placed over cycles already laid."""
@@ -202,6 +218,12 @@ class Run:
         op["from_model"] = True
         return op
 
+    def queue(self, stall_from, window, count):
+        """At least count records wait in the FIFO at the end of a stall, ending in cycle window."""
+        self.mark(window - 1, window, QUEUED)
+        self.queued = count
+        self.queue_checks.append((stall_from, window, count))
+
     # expected record losses
 
     def lose_radial(self, reset_cycle, kept):
@@ -231,6 +253,8 @@ class Run:
                 raise ValueError(f"{self.name}: pulse at cycle {c} has no word")
         pulses = signals.magnetron(pulse_words, flags, offset_hz=self.offset_hz,
                                    jitter_hz=self.jitter_hz, seed=self.seed)
+        pulses = [dataclasses.replace(p, offset_hz=self.carriers[c]) if c in self.carriers else p
+                  for p, (c, _) in zip(pulses, self.pulses)]
         signal = signals.synthesize(pulses, self.targets, words, seed=self.seed + 1000,
                                     noise=self.noise)
         samples, bursts = signals.pack_words(signal)
@@ -273,6 +297,9 @@ class Run:
         if result.undefined:
             raise ValueError(f"{self.name}: undefined gates {result.undefined[:4]}")
         self._check_guards(result)
+        self._check_fit_resets(result)
+        self._check_queues(result)
+        self._check_carriers()
 
         # status reads during the run
         for op in self.ops:
@@ -286,6 +313,40 @@ class Run:
                 "writes": [w for w in self.writes if w[0] < cycle],
                 "resets": [(a, min(b, cycle)) for a, b in self.resets if a < cycle],
                 "aresets": [(a, min(b, cycle)) for a, b in self.aresets if a < cycle]}
+
+    def _check_fit_resets(self, result):
+        # the reset must land in cycles 39 to 56 after the last burst sample, while the fit vectors
+        for trigger, first, offset in self.fit_resets:
+            pulse = [p for p in result.pulses if p[0] == trigger + 1]
+            if len(pulse) != 1 or pulse[0][1] != trigger + 39 or pulse[0][2] is not None:
+                raise ValueError(f"{self.name}: pulse at cycle {trigger} is {pulse}")
+            if not 39 <= first - pulse[0][1] <= 56:
+                raise ValueError(f"{self.name}: rst_n in cycle {first} misses the fit of t31 {pulse[0][1]}")
+
+    def _check_queues(self, result):
+        # one record more than the FIFO holds fills it and the output register. A radial's records reach the
+        # FIFO well within 1000 cycles of its final release, so only those released that early are counted.
+        for stall_from, window, count in self.queue_checks:
+            radials = {r.radial for r in result.releases
+                       if r.final and stall_from <= r.cycle <= window - 1000}
+            records = sum(1 for k in range(TRIPS) for record in result.records[k]
+                          if unpack_record(record)["radial"] in radials)
+            if records <= count:
+                raise ValueError(f"{self.name}: {records} records reach the stalled FIFO, {count + 1} needed")
+
+    def _check_carriers(self):
+        # a carrier above IF + FS/16 must give a lag-1 sum in the second quadrant
+        for cycle, offset in self.carriers.items():
+            if offset > signals.FS / 16:
+                burst = []
+                for c in range(cycle, len(self.cycles)):
+                    if self.cycles[c][0]:
+                        burst.extend(burst_samples(self.cycles[c][2]))
+                    if len(burst) == 64:
+                        break
+                lag_i, lag_q, _, _ = fit_sums(burst, self.register[0x020])
+                if not lag_i < 0 <= lag_q:
+                    raise ValueError(f"{self.name}: burst at cycle {cycle} gives lag-1 sum {lag_i}, {lag_q}")
 
     def _check_guards(self, result):
         # configuration is sampled at block starts and, for FIT_IF, at a trigger with a new flag
@@ -399,7 +460,7 @@ def write_case(run, result):
     meta = [len(run.cycles), len(run.ops)] + [len(result.records[k]) for k in range(TRIPS)]
     meta += [len(result.afc), len(expected), len(run.expect_targets), run.stall_pct, run.seed, lost,
              int(run.figures) | int(run.record_drops) << 1, run.drain, run.collisions,
-             run.reset_waiting, run.reset_half]
+             run.reset_waiting, run.reset_half, run.queued]
     (folder / "meta.hex").write_text(HEADER + "".join(hexline(v, 8) for v in meta))
 
     records = sum(len(result.records[k]) for k in range(TRIPS))
@@ -684,6 +745,14 @@ def resets():
         run.block(1, 1, prt_b)
         run.block(0, 3, prt_a)
         run.block(1, 3, prt_b)
+
+    # rst_n at its minimum length early, midway and late in the fit's vectoring, once the last radial has left
+    run.words(400)
+    for flag, offset in ((0, 40), (1, 48), (0, 55)):
+        run.reset_in_fit(flag, offset)
+    run.block(1, 1, prt_b)
+    run.block(0, 3, prt_a)
+    run.block(1, 3, prt_b)
     drain_words(run)
     run.idle(64)
     return run
@@ -736,8 +805,11 @@ def triggers():
     run.words(100)
     run.read_status(0x100, mask=0x10)
     run.words(200)
-    run.block(1, 3, prt_b)
-    run.block(0, 3, prt_a)
+
+    # carriers far from the IF, within the fit range of an eighth of the sample rate
+    offsets = (15e6, 18e6, 21e6, 22e6, -15e6, -20e6)
+    for trigger, offset in zip(run.block(1, 3, prt_b) + run.block(0, 3, prt_a), offsets):
+        run.carriers[trigger] = offset
     drain_words(run)
     run.idle(64)
     return run
@@ -857,6 +929,7 @@ def stream():
     stall_from = run.now - prt_a
     run.block(1, 3, prt_b)
     run.mark(stall_from, run.now + 400, STALL)
+    run.queue(stall_from, run.now + 400, 16)
     run.block(0, 3, prt_a)
     run.block(1, 3, prt_b)
     drain_words(run)
