@@ -12,3 +12,13 @@ define run_stage
 	mkdir -p $(FLOW_DIR)/logs
 	$(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || (tail -30 $(FLOW_DIR)/logs/$(1).log; exit 1)
 endef
+
+# gate netlist of a layout database
+$(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
+	mkdir -p $(FLOW_DIR)/logs
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(ROUTER) -no_init -threads 4 /dev/stdin > $(FLOW_DIR)/logs/$*_netlist.log 2>&1 \
+		|| (rm -f $@; tail -20 $(FLOW_DIR)/logs/$*_netlist.log; exit 1)
+
+# four-state simulation, and the equivalence proof against the RTL
+FOUR_STATE_SIM = poppy sim -nospecify --threads 4 --top four_state_sim
+EQUIVALENCE = python3 tools/eqcheck_job.py

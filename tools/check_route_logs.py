@@ -1,0 +1,101 @@
+"""Fails a routed layout on router DRC markers, antenna faults or negative slack
+that signoff/pending does not list, reading the router's own log lines."""
+import argparse
+import re
+import sys
+import tempfile
+from pathlib import Path
+
+DRC = re.compile(r"Number of violations = (\d+)\.")
+ANTENNA = re.compile(r"Found (\d+) (net|pin) violations\.")
+SLACK = re.compile(r"^(\w+): setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)$")
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def check(route_log, finish_log, pending, design):
+    faults = []
+    route_text = route_log.read_text()
+    counts = DRC.findall(route_text)
+    if not counts:
+        faults.append(f"no router DRC count in {route_log}")
+    elif int(counts[-1]) and f"{design}:routing" not in pending:
+        faults.append(f"{counts[-1]} router DRC violations after the last detailed route")
+
+    finish_text = finish_log.read_text()
+    antenna = ANTENNA.findall(finish_text)
+    if len(antenna) < 2:
+        faults.append(f"no antenna counts in {finish_log}")
+    elif any(int(n) for n, _ in antenna) and f"{design}:antenna" not in pending:
+        faults.append("antenna violations: " + ", ".join(f"{n} {kind}" for n, kind in antenna))
+
+    corners = [SLACK.match(line) for line in finish_text.splitlines()]
+    corners = [m for m in corners if m]
+    if {m.group(1) for m in corners} != {"slow", "fast"}:
+        faults.append(f"slack lines for slow and fast missing in {finish_log}")
+    for m in corners:
+        corner, setup, _, hold, _ = m.groups()
+        if float(setup) < 0 and f"{design}:slack" not in pending:
+            faults.append(f"{corner}: setup WNS {setup} ns")
+        if float(hold) < 0 and f"{design}:slack" not in pending:
+            faults.append(f"{corner}: hold WNS {hold} ns")
+    return faults
+
+
+def selftest():
+    good_route = "Number of violations = 3.\nNumber of violations = 0.\n"
+    good_finish = ("Found 0 net violations.\nFound 0 pin violations.\n"
+                   "slow: setup WNS 0.404 TNS 0.000, hold WNS 0.234 TNS 0.000\n"
+                   "fast: setup WNS 2.841 TNS 0.000, hold WNS 0.098 TNS 0.000\n")
+    cases = [
+        ("clean", good_route, good_finish, 0),
+        ("drc", good_route + "Number of violations = 5.\n", good_finish, 1),
+        ("hold", good_route, good_finish.replace("hold WNS 0.098", "hold WNS -0.012"), 1),
+        ("missing corner", good_route, good_finish.splitlines()[2] + "\n", 1),
+        ("no count", "", good_finish, 1),
+    ]
+    ok = True
+    with tempfile.TemporaryDirectory() as folder:
+        for name, route, finish, expected in cases:
+            route_log = Path(folder, "route.log")
+            finish_log = Path(folder, "finish.log")
+            route_log.write_text(route)
+            finish_log.write_text(finish)
+            faults = check(route_log, finish_log, set(), "sagato_rcp")
+            caught = len(faults)
+            if bool(caught) != bool(expected):
+                ok = False
+            print(f"selftest {name}: {'caught' if caught else 'clean'} {faults}")
+    return 0 if ok else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--logs", default="build/flow/logs")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--design", default="sagato_rcp")
+    parser.add_argument("--selftest", action="store_true")
+    args = parser.parse_args()
+    if args.selftest:
+        return selftest()
+    logs = Path(args.logs)
+    for name in ("route.log", "finish.log"):
+        if not (logs / name).exists():
+            print(f"route check: FAIL, {logs / name} is missing")
+            return 1
+    faults = check(logs / "route.log", logs / "finish.log", pending_keys(Path(args.pending)), args.design)
+    for fault in faults:
+        print(f"route check: {fault}")
+    print(f"route check: {'FAIL' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

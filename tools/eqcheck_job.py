@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CONFIG = ROOT / "signoff" / "sagato_rcp.toml"
+EXITS = {1: "not equivalent", 2: "no answer", 3: "the netlist was refused",
+         4: "the job, a library or the reference was refused", 5: "eqcheck could not run"}
+
+
+class JobError(Exception):
+    pass
+
+
+def real(path):
+    return Path(os.path.realpath(path))
+
+
+def run(command, log, timeout, cwd=None):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise JobError(f"{command[0]} did not finish within {timeout} s, see {log}")
+        except FileNotFoundError:
+            raise JobError(f"{command[0]} not found")
+    return result.returncode
+
+
+def design():
+    settings = json.loads((ROOT / "design.json").read_text())
+    config = tomllib.loads(CONFIG.read_text())
+    inserted = config.get("inserted", [])
+    if len(inserted) != 1:
+        raise JobError(f"expected one [[inserted]] entry in {CONFIG.name}")
+    sources = []
+    for line in (ROOT / "rtl" / "files.f").read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith(("#", "//")):
+            sources.append(real(ROOT / line))
+    return settings, inserted[0], sources
+
+
+def libraries(macros):
+    try:
+        platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lib"
+        kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lib"
+    except KeyError as name:
+        raise JobError(f"{name} is not set")
+    files = [platform / "sg13g2_stdcell_slow_1p08V_125C.lib"]
+    files += [kit / f"{macro}_slow_1p08V_125C.lib" for macro in macros]
+    for path in files:
+        if not path.is_file():
+            raise JobError(f"missing Liberty {path}")
+    return [real(path) for path in files]
+
+
+# the netlist with the inserted scan outputs made internal wires
+def strip_ports(source, target, top, patterns):
+    text = source.read_text()
+    header = re.search(rf"^module\s+{top}\s*\((.*?)\);", text, re.S | re.M)
+    if not header:
+        raise JobError(f"no module {top} in {source}")
+    names = [name.strip() for name in header.group(1).split(",")]
+    removed = [name for name in names if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+    kept = [name for name in names if name not in removed]
+    outputs = []
+    for name in removed:
+        declaration = re.compile(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?{re.escape(name)}\s*;)", re.M)
+        if not declaration.search(text):
+            continue
+        outputs.append(name)
+        text = declaration.sub(r"\1wire\2", text, count=1)
+    if not outputs:
+        raise JobError(f"no output of {source} matches {patterns}")
+    kept += [name for name in removed if name not in outputs]
+    header = re.search(rf"^module\s+{top}\s*\((.*?)\);", text, re.S | re.M)
+    text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
+    target.write_text(text)
+    return outputs
+
+
+# self-test: one NAND gate in front of a register's data pin becomes a NOR gate
+def break_gate(path):
+    text = path.read_text()
+    drivers = {}
+    for match in re.finditer(r"^\s*sg13g2_nand2_1\s+(\S+)\s*\(([^;]*)\);", text, re.M):
+        output = re.search(r"\.Y\s*\(\s*([^()]*?)\s*\)", match.group(2))
+        if output:
+            drivers[output.group(1)] = match
+    for flop in re.finditer(r"^\s*sg13g2_sdfrbpq_\d\s+(\S+)\s*\(([^;]*)\);", text, re.M):
+        data = re.search(r"\.D\s*\(\s*([^()]*?)\s*\)", flop.group(2))
+        if data and data.group(1) in drivers:
+            gate = drivers[data.group(1)]
+            start = gate.start() + gate.group(0).index("sg13g2_nand2_1")
+            path.write_text(text[:start] + "sg13g2_nor2_1" + text[start + len("sg13g2_nand2_1"):])
+            return gate.group(1), flop.group(1)
+    raise JobError("no NAND gate drives a register's data pin")
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="prove a netlist equal to the RTL")
+    parser.add_argument("netlist")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall", type=int, default=3600, help="budget_wall_s of the proof")
+    parser.add_argument("--selftest", action="store_true", help="change one gate and expect a difference")
+    arguments = parser.parse_args()
+
+    try:
+        netlist = real(arguments.netlist)
+        if not netlist.is_file():
+            raise JobError(f"no netlist {netlist}")
+        settings, inserted, sources = design()
+        top = settings["top"]
+        clocks = [clock["port"] for clock in settings["clocks"]]
+        libs = libraries(settings["macros"])
+
+        # eqcheck refuses links and inputs in its own folder: the real folder, inputs one below
+        work = real(arguments.out)
+        inputs = work / "in"
+        shutil.rmtree(inputs, ignore_errors=True)
+        inputs.mkdir(parents=True)
+        for stale in ("report.json", "eqcheck.log", "run.log"):
+            (work / stale).unlink(missing_ok=True)
+
+        # reference from the RTL, the scan outputs taken off
+        hold = inserted.get("hold", {})
+        patterns = inserted.get("ports", [])
+        started = time.time()
+        removed = strip_ports(netlist, inputs / "net.v", top, patterns)
+        command = ["gatesyn", "ref", "--top", top]
+        for lib in libs:
+            command += ["--lib", str(lib)]
+        command += ["-o", str(inputs / "ref.v"), "--findings", str(inputs / "findings.txt"),
+                    "--threads", str(arguments.threads)]
+        for port in sorted({re.sub(r"\[.*$", "", name) for name in removed}):
+            command += ["--remove-port", port]
+        command += [str(source) for source in sources]
+        if run(command, work / "ref.log", 600) != 0 or not (inputs / "ref.v").is_file():
+            raise JobError(f"the reference was not written, see {work / 'ref.log'}")
+        findings = (inputs / "findings.txt").read_text().splitlines()
+        if any(line.startswith("stop") for line in findings):
+            raise JobError(f"the reference stopped, see {inputs / 'findings.txt'}")
+
+        if arguments.selftest:
+            gate, flop = break_gate(inputs / "net.v")
+            print(f"self-test: {gate} (in front of {flop}) made a NOR gate")
+
+        # one key a line, nested lists one a line
+        job = [
+            "input_paths:",
+            "  - ['in/ref.v', 'in/ref.v.boxes']",
+            "  - ['in/net.v', 'in/ref.v.boxes']",
+            f"verilog_design1_top: {top}",
+            f"verilog_design2_top: {top}",
+            f"liberty_files: {quoted(libs)}",
+            "mode: replace",
+            "golden_x: free",
+            "coarse_cells: true",
+            f"clock: {quoted(clocks)}",
+            "control_rule: off",
+            "constants: {" + ", ".join(f"{name}: {value}" for name, value in hold.items()) + "}",
+            f"budget_wall_s: {arguments.wall}",
+            f"threads: {arguments.threads}",
+            "report_json: report.json",
+            "log_file: eqcheck.log",
+        ]
+        (work / "job.yaml").write_text("\n".join(job) + "\n")
+
+        code = run(["eqcheck", "--config", "job.yaml"], work / "run.log", arguments.wall + 900, cwd=work)
+        seconds = time.time() - started
+        verdicts = [line for line in (work / "run.log").read_text().splitlines() if "Verdict:" in line]
+        verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict line"
+        print(f"netlist {netlist}")
+        print(f"removed outputs {', '.join(removed)}; held {', '.join(f'{k}={v}' for k, v in hold.items())}")
+        print(f"{verdict}")
+        print(f"exit {code} after {seconds:.0f} s, job {work / 'job.yaml'}")
+
+        if arguments.selftest:
+            if code == 1 and verdicts:
+                print("EQUIVALENCE SELF-TEST PASS: the changed gate was found")
+                return 0
+            print(f"EQUIVALENCE SELF-TEST FAIL: exit {code} ({EXITS.get(code, 'unknown')})")
+            return 1
+        if code == 0 and verdict.startswith("EQUIVALENT"):
+            print("EQUIVALENCE PASS")
+            return 0
+        print(f"EQUIVALENCE FAIL: exit {code} ({EXITS.get(code, 'unknown')})")
+        return 1
+    except JobError as error:
+        print(f"EQUIVALENCE FAIL: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
