@@ -85,13 +85,13 @@ foreach port $clock_ports {
     foreach point [lreverse $points] {
         incr index -1
         set buffer [insert_buffer -net $port -buffer_cell $trunk_buffer -location $point \
-            -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_$index]
+            -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_net_$index]
         $buffer rename ${port}_trunk_$index
         set output [[$buffer findITerm X] getNet]
         if {$index == [llength $points] - 1} {
             $output rename ${port}_tap
         } else {
-            $output rename ${port}_trunk_$index
+            $output rename ${port}_trunk_net_$index
             lappend trunk_nets $output
         }
         lappend trunk_cells $buffer
@@ -125,8 +125,9 @@ foreach inst [$block getInsts] {
     set name [string map {. _ \\ "" [ "" ] ""} [$inst getName]]_clock
     set loads [lmap {net iterm} $pins { string cat [$inst getName] / [[$iterm getMTerm] getName] }]
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -location $location \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_net]
     $buffer rename $name
+    [[$buffer findITerm X] getNet] rename ${name}_net
     lappend macro_clock_cells $buffer
 }
 
@@ -143,7 +144,61 @@ foreach buffer $macro_clock_cells {
     set_dont_touch [$buffer getName]
 }
 
-report_clock_latency
-report_clock_skew
+# Port budgets and the arrivals below follow the built tree from here on. The SDC is read once wires are
+# estimated, so that its reference register sits at the mean arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $sdc
 
-write_db $build_dir/5_cts_tree.odb
+# The aclk tree is shallower than the clk tree. Buffers behind its trunk hold it back to clk's mean arrival,
+# because the record FIFO, the configuration shadows and the status bits cross between them on timed paths.
+set reference_clock [lindex $clock_ports 0]
+foreach port [lrange $clock_ports 1 end] {
+    set lag [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $port slow]}]
+    set step 0.0
+    set pads 0
+    set root [$block findNet ${port}_tap]
+    while {$lag > $step / 2 && $pads < $max_clock_pads} {
+        set loads {}
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getName /]
+            }
+        }
+        set buffer [insert_buffer -load_pins $loads -buffer_cell $trunk_buffer -location [list $centre_x $centre_y] \
+            -buffer_name ${port}_pad_$pads -net_name ${port}_pad_net_$pads]
+        $buffer rename ${port}_pad_$pads
+        set root [[$buffer findITerm X] getNet]
+        $root rename ${port}_pad_net_$pads
+        set_dont_touch [$buffer getName]
+        incr pads
+        detailed_placement
+        estimate_parasitics -placement
+        set left [expr {[mean_clock_arrival $reference_clock slow] - [mean_clock_arrival $port slow]}]
+        set step [expr {$lag - $left}]
+        set lag $left
+    }
+    puts "$port: $pads buffers behind the trunk, [format %.3f $lag] ns behind $reference_clock's mean arrival"
+}
+
+
+# repair against the tree at both corners, the SRAM inputs needing the hold margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $build_dir/reports/cts_setup.rpt
+report_checks -path_delay max -digits 3 >> $build_dir/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $build_dir/reports/cts_hold.rpt
+report_checks -path_delay min -digits 3 >> $build_dir/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_limits.rpt
+
+write_db $build_dir/5_cts.odb
+write_def $build_dir/5_cts.def

@@ -96,10 +96,18 @@ set clock_ports {clk aclk}
 set clock_gate_cells {sg13g2_slgcp_1}
 set macro_clock_pins {A_CLK B_CLK}
 set macro_clock_buffer sg13g2_buf_4
-set trunk_buffer sg13g2_buf_8
-set trunk_spacing 250.0
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 400.0
+set max_clock_pads 12
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cluster_size 8
 set cluster_diameter 60.0
 set max_skew 0.12
 set hold_margin 0.1
+
+# routing
+set route_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set routed_hold_margin 0.05
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

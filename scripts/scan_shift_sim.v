@@ -1,0 +1,38 @@
+// The other cell models are built from the Liberty, which gives integrated clock gates no function.
+module sg13g2_slgcp_1 (
+  input  GATE,
+  input  SCE,
+  input  CLK,
+  output GCLK
+);
+
+  reg enable;
+
+  // latch open while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
+
+module sg13g2_lgcp_1 (
+  input  GATE,
+  input  CLK,
+  output GCLK
+);
+
+  reg enable;
+
+  always @(CLK or GATE) begin
+    if (!CLK) begin
+      enable = GATE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
