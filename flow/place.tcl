@@ -6,7 +6,9 @@ global_placement -timing_driven -density $place_density
 
 source flow/chains.tcl
 
+# one buffer at every port, so the block's edge sees a single known cell
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 check_placement

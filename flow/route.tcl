@@ -9,7 +9,7 @@ foreach {layer share} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# stops here on any overflow
+# Without -allow_congestion the router stops the run where any gcell edge is short of tracks.
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -guide_file $build_dir/route.guide
 
 # port budgets again against the mean arrival on routed wires
@@ -19,6 +19,7 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
 # Wires on global routes change hold most, so hold is padded again to its margin here.
 if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
     global_route -start_incremental

@@ -1,5 +1,6 @@
 # Run as the Makefile's check-clocks does, with the CLOCK_CHECK_ variables below in the environment.
 source flow/settings.tcl
+set_thread_count $threads
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
