@@ -70,3 +70,8 @@ max = 50000
 # reported, not bounded
 [[goal]]
 figure = "bench_skid_high_water"
+
+# outline fixed at RTL freeze: die 2860 x 1910 um, 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5462600
