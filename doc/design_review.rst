@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the statement of work and the kit's SRAM and cell
 data before design work, and again later by reading the plan alone. Each row
 below is a failing case that held for the plan, with the fix that the
-specification now carries and the test or run that covers it. Bench runs are
-named by their ``+test`` argument (``tb/README.rst``).
+specification now carries and the test or run that covers it. DR-13 and DR-14
+were fixed in the RTL after the outline was frozen, and the layout was built
+again on the same outline. Bench runs are named by their ``+test`` argument
+(``tests/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +132,38 @@ named by their ``+test`` argument (``tb/README.rst``).
      - ``resets`` (each reset alone, starting in an even and in an odd
        ``clk`` cycle), sign-off timing of every path between ``clk`` and
        ``aclk``, which are related clocks
+   * - DR-13
+     - Block A runs with ``N`` = 100 and the host writes ``N`` = 200 during
+       it. Block B's gates 100 to 199 pair with store entries that block A
+       never wrote and leave as good unfolded velocities. A new ``G`` or range
+       delay pairs gate ``n`` with a velocity of another range.
+     - serious
+     - A block start whose copied ``G``, ``N`` or range delays differ from
+       the last block's gives its radial a clear, which clears A-valid and
+       last-valid of every trip before pairing. A return to the defaults by
+       ``aresetn`` counts as a change.
+     - ``layout``: a new ``N``, a new ``G``, a new range delay and an
+       ``aresetn`` in mid-block, each block checked for unpaired records,
+       then pairing again with the layout unchanged
+   * - DR-14
+     - A new setting takes two or more register writes, and a block can start
+       between them, so a radial runs with a set that was never written (new
+       ``G`` with old ``N``).
+     - serious
+     - Writes go to the written set, and ``COMMIT`` copies it whole into the
+       committed set. The block set is the committed set copied in one
+       ``clk`` cycle at the acceptance of the block's first trigger, and the
+       fit and the lanes use only that copy.
+     - ``commit``: a block start between two writes, with the commit after
+       both; ``registers``: a write without a commit, and a commit at the
+       edge of a block start
+   * - DR-15
+     - The radar sends ``M + 1`` pulses before the flag changes. The radial
+       has already left when the extra pulse shows that the block was long,
+       and the FIFO can't withdraw it.
+     - moderate
+     - None needed in the RTL. "Blocks and pulses" settles it: the extra pulse
+       sets the long-block status bit and marks a discard, the radial that
+       left stands, and only the pairing forgets it.
+     - ``blocks``: a long block, with the status bit and the next radial's
+       clear checked against the model

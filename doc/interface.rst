@@ -306,6 +306,11 @@ response is OKAY. ``s_axil_wstrb`` selects the bytes written.
      - RW
      - 3
      - ``NA`` in bits 2:0, 2 to 7
+   * - 0x028
+     - ``COMMIT``
+     - WO
+     - 0
+     - bit 0: a 1 copies the configuration into the committed set
    * - 0x040 + 8(k-1) + 4f
      - ``RANGE_DELAY``
      - RW
@@ -347,15 +352,22 @@ response is OKAY. ``s_axil_wstrb`` selects the bytes written.
      - 0
      - radials emitted, bits 15:0, modulo 2^16
 
-RW registers from 0x010 to 0x07C are configuration. They are reset by
-``aresetn`` and copied into the ``clk`` shadows at each block start, so a write
-takes effect at the next block. Registers from 0x100 on are status of the
-``clk`` domain, reset by ``rst_n``. Reserved bits read as zero. Values out of
-a field's range are stored as written and are not clamped. A counter read
-returns the value at the ``aclk`` edge of the read handshake. After
-``aresetn`` rises, ``s_axil_arready`` and the write path wake on the first
-edge after the synchronizer releases, so the first transfer is taken at the
-fourth ``aclk`` edge.
+RW registers from 0x010 to 0x07C are configuration, and reads return the
+values as written. The ``clk`` domain never reads them directly. It uses only
+the *committed set*, which a ``COMMIT`` write with ``s_axil_wstrb[0]`` set and
+``s_axil_wdata[0]`` = 1 loads with every configuration register, whole, on the
+``aclk`` edge that takes the write. Any other write to ``COMMIT`` does nothing,
+and ``COMMIT`` reads as zero. A configuration write therefore takes effect only
+after a ``COMMIT``, at the first block whose starting trigger is accepted after
+it. A set that takes several writes is written in full and then committed
+once, so no block runs with part of it. ``aresetn`` returns the configuration
+registers and the committed set to the reset values of the table. Registers
+from 0x100 on are status of the ``clk`` domain, reset by ``rst_n``. Reserved
+bits read as zero. Values out of a field's range are stored as written and
+are not clamped. A counter read returns the value at the ``aclk`` edge of the
+read handshake. After ``aresetn`` rises, ``s_axil_arready`` and the write path
+wake on the first edge after the synchronizer releases, so the first transfer
+is taken at the fourth ``aclk`` edge.
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -405,12 +417,35 @@ Requests that meet
        ``s_axil_wstrb[0]``. If hardware sets the bit in that cycle, the bit
        stays set. A clear written while ``rst_n`` holds the ``clk`` domain in
        reset has no effect.
-   * - Configuration write during a block
-     - Takes effect at the next block start. The running block keeps its
-       shadows.
-   * - Configuration write in the cycle of a block start
-     - The shadow copy is taken on a ``clk`` edge. It holds the value after
-       the write if the write's ``aclk`` edge is at or before that edge.
+   * - Configuration write without a ``COMMIT``
+     - Reads return the new value. The committed set, and so every block,
+       keeps the values of the last ``COMMIT``, or the defaults.
+   * - Configuration write and ``COMMIT``
+     - A ``COMMIT`` copies every configuration write taken before it.
+   * - ``COMMIT`` during a block
+     - The running block keeps its settings. The next block that starts takes
+       the committed set whole.
+   * - ``COMMIT`` and the trigger that starts a block
+     - The block set is copied on the ``clk`` edge at the end of the trigger
+       word's input cycle, the second ``clk`` edge after the word is on the
+       ports. A ``COMMIT`` taken on an earlier ``aclk`` edge, at the start of
+       the input cycle or before, reaches this block. A ``COMMIT`` taken on the copy edge
+       or later does not, and reaches the next block start. The block never
+       mixes the two sets. A trigger that can start a block is the first
+       accepted after ``rst_n`` or one whose ``trig_prf`` differs from that of
+       the last accepted trigger.
+   * - ``COMMIT`` between the acceptance and the release of that trigger
+     - The block keeps the set copied at the acceptance. The ``COMMIT``
+       reaches the next block start.
+   * - Gate length, gate count or a range delay changed at a block start
+     - The block's radial carries a clear, so the unfolder forgets the
+       radials before it. A block B radial is then not paired, and no radial
+       is checked against one of the old layout. No status bit is set. A return to the defaults by ``aresetn`` counts as a
+       change.
+   * - Trigger after the final pulse of a block (long block)
+     - ``STATUS`` bit 1 is set and a discard is marked. The block's radial
+       has already left unchanged, so only the unfolder's pairing forgets it:
+       the next radial carries a clear.
    * - Wide counters
      - Every counter is at most 32 bits and is read in one access, so no
        value is read in halves.

@@ -273,10 +273,11 @@ the words are staged.
 Arithmetic
 ~~~~~~~~~~
 
-``IF`` is the fit IF register, copied at the acceptance of the first trigger
-after reset and of every trigger whose flag differs from that of the last
-accepted trigger. The mixer phase of sample ``n`` is ``phi(n) = n * IF mod
-2^32``, counted from the trigger sample.
+``IF`` is the fit IF of the block set, which is copied at the acceptance of
+the first trigger after reset and of every trigger whose flag differs from
+that of the last accepted trigger (see Blocks and pulses). The mixer phase of
+sample ``n`` is ``phi(n) = n * IF mod 2^32``, counted from the trigger
+sample.
 
 Mixing and filter. The real burst has an image at minus the sum of the IF and
 the carrier, near half the sample rate, which would hide the frequency in the
@@ -393,8 +394,19 @@ words arrive.
 Blocks and pulses
 -----------------
 
-A block starts at each change of the PRF flag, as seen at the releases. The
-lane control keeps, across releases:
+A block starts at each change of the PRF flag, as seen at the releases. Its
+settings come from the *block set*, a copy of the committed configuration
+(the interface description's ``COMMIT`` register). The committed set is copied
+whole into the block set in one ``clk`` cycle, on the edge at the end of the
+input cycle of every trigger that can start a block: the first accepted
+trigger after ``rst_n``, and every accepted trigger whose flag differs from
+that of the last accepted trigger. The fitter takes ``IF`` from the block set
+at once. The lane control copies the block set into its shadows at that
+trigger's release, if the release starts a block. Because the fitter accepts
+no trigger between an acceptance and its release, one block set is pending at
+a time, and a ``COMMIT`` after the acceptance waits for the next block start.
+
+The lane control keeps, across releases:
 
 * ``seen``: a trigger has been released since ``rst_n``;
 * ``proc``: a flag change has been seen since ``rst_n``;
@@ -406,8 +418,10 @@ At each release with flag ``f``:
 1. If not ``seen``: set ``seen``, ``cur = f``. The pulse is not processed.
 2. Else if ``f`` differs from ``cur``: the block starts. If ``proc`` and
    ``j < M``, the previous block is short: set the short-block status bit and
-   mark a discard. Then set ``proc``, ``cur = f``, ``j = 1`` and copy the
-   configuration into the shadows.
+   mark a discard. If the block set's ``G``, ``N`` or any range delay (every
+   trip, both flags) differs from the shadows, the gate layout changes: mark
+   a discard and set no status bit. Then set ``proc``, ``cur = f``, ``j = 1``
+   and copy the block set into the shadows.
 3. Else, if ``proc``: ``j = min(j + 1, M + 1)``. When ``j`` becomes ``M + 1``
    the block is long: set the long-block status bit and mark a discard.
 
@@ -416,9 +430,17 @@ processed when ``proc`` and ``j <= M``. Pulses before the first flag change
 after reset are not processed, so a reset in mid-block never pairs pulses of
 two PRTs.
 
-Copied at a block start: gate length ``G``, gate count ``N``, block pulses
-``M``, gate shift ``S``, the range delays and the unfolding ratio. A register
-write therefore takes effect at the next block.
+The shadows are the gate length ``G``, gate count ``N``, block pulses ``M``,
+gate shift ``S``, the range delays and the unfolding ratio ``NA``. They hold
+the register defaults after ``rst_n``. A configuration write therefore takes
+effect at the first block whose starting trigger is accepted after the
+``COMMIT`` that follows the write, and every block runs with one whole set.
+
+A new gate layout marks a discard because the velocity store holds the
+previous layout's velocities, whose gate ``n`` lies at another range. The
+layout is compared with the shadows, so a return to the defaults by
+``aresetn`` counts as a change where the shadows held other values. Changes of
+``M``, ``S``, ``NA`` and ``IF`` do not mark a discard.
 
 Roles of a processed pulse ``j`` for trip ``k``:
 
@@ -532,7 +554,10 @@ gates interleave in any order. For each trip the unfolder keeps two flags in
 flip-flops, *A-valid* and *last-valid*, cleared by ``rst_n``.
 
 At the first gate of a radial that carries a clear, both flags of that trip
-are cleared before the gate is used.
+are cleared before the gate is used. A radial carries a clear after a
+discarded block and at a block start that changes the gate layout (Blocks and
+pulses). A radial therefore pairs with, and is checked against, radials of its
+own layout only, unless a clear is lost as described below.
 
 Block A radial (flag 0). Each gate's record carries the raw velocity. The
 velocity is written into the trip's block-A field of the store. After the
@@ -633,7 +658,7 @@ resets:
   port rises, for registers that only their own domain reads;
 * a synchronous reset, asserted and released two edges after the port changes,
   for every register that the other domain reads: the FIFO pointers, the
-  configuration registers, the counters and the status bits.
+  committed configuration, the counters and the status bits.
 
 A reset therefore changes a register that the other domain reads only on a
 clock edge, and that crossing stays timed. ``test_mode`` bypasses both
@@ -652,9 +677,9 @@ synchronizers.
        on the stream is finished.
    * - ``aresetn``
      - The AXI4-Lite port accepts nothing and ``m_axis_tvalid`` is low. The
-       registers return to their defaults, which the ``clk`` shadows copy at
-       the next block start. The FIFO is emptied whole, and a record in
-       progress on the stream is cut.
+       configuration registers and the committed set return to their
+       defaults, which the next block set copies. The FIFO is emptied whole,
+       and a record in progress on the stream is cut.
    * - both
      - Both of the above. The FIFO is empty afterwards.
 
@@ -716,7 +741,8 @@ Rates and limits
      - ``t31 - t0 + 71`` cycles: 102 at one word a cycle, 109 or 110 at four
        words in five
    * - Peak occupancy at the shortest spacing and four words in five
-     - about 0.8 x 110 = 88 words, at most 0.8 x (40 + 104) = 116 at any PRT
+     - about 0.8 x 110 = 88 words, and 101 at one word a cycle; never over
+       104 (below)
 
 The lanes advance one word a cycle and the input brings at most 0.8, so in a
 steady run the lanes catch up and wait at each trigger entry. The release
@@ -726,9 +752,10 @@ waiting at the release are those that arrived since the trigger.
 The lanes stop only at a trigger entry, and only until its fit is staged. At
 most ``32 + 70`` words can arrive between an accepted trigger and its release,
 even at one word a cycle, and the lanes then run at one word a cycle while the
-input brings no more than that. Occupancy therefore never exceeds about 104
-words, the buffer of 256 never fills, and the drop logic and its counter are a
-guard that the ports cannot reach. The release latency is 70 at every pulse.
+input brings no more than that. Occupancy therefore never exceeds 104 words,
+which every bench run asserts from ``SKID_HIGH_WATER``. The buffer of 256
+never fills, and the drop logic and its counter are a guard that the ports
+cannot reach. The release latency is 70 at every pulse.
 
 
 Timing budgets

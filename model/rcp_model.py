@@ -20,6 +20,8 @@ CONFIG_DEFAULTS = {
     0x024: 3,
 }
 
+COMMIT = 0x028
+
 SHORT_BLOCK = 1 << 0
 LONG_BLOCK = 1 << 1
 SHORT_PULSE = 1 << 2
@@ -335,7 +337,12 @@ def config_defaults(trips):
 
 
 def is_config_address(address):
-    return 0x010 <= address <= 0x07C and address & 3 == 0
+    return 0x010 <= address <= 0x07C and address & 3 == 0 and address != COMMIT
+
+
+def same_layout(first, second):
+    return (first.length == second.length and first.gates == second.gates
+            and first.delays == second.delays)
 
 
 @dataclass
@@ -419,6 +426,7 @@ class Model:
             writes_at.setdefault(cycle, []).append((address, value & MASK32))
 
         config = config_defaults(trips)
+        committed = dict(config)
         afc_events = []
         pulses = []
         segments = []
@@ -429,6 +437,7 @@ class Model:
                 "segment": Segment(), "trig": [], "prf": [], "tag": [], "accepted": [],
                 "head": 0, "tag_count": 0, "last_prf": 0, "any_trigger": False,
                 "busy": False, "capture": None, "fit_if": 0, "fit_done": None,
+                "block_set": config_defaults(trips),
                 "staged": None, "afc_word": 0, "dropped": 0, "rejected": 0,
                 "high_water": 0, "latency": 0, "radials": 0,
                 "seen": False, "proc": False, "cur": 0, "j": 0, "discard": False,
@@ -445,10 +454,14 @@ class Model:
             clear_mask = 0
             if c < end and in_areset[c]:
                 config = config_defaults(trips)
+                committed = dict(config)
             else:
                 for address, value in writes_at.get(c, ()):
                     if is_config_address(address):
                         config[address] = value
+                    elif address == COMMIT:
+                        if value & 1:
+                            committed = dict(config)
                     elif address == 0x100:
                         clear_mask |= value
 
@@ -482,7 +495,7 @@ class Model:
                     advance = True
                 elif s["staged"] is not None and s["staged"][2] == s["tag"][head]:
                     advance = True
-                    release = self._release(s, config, c, head)
+                    release = self._release(s, c, head)
                     all_releases.append(release)
             idle = not s["busy"]
 
@@ -508,7 +521,8 @@ class Model:
                         if trigger:
                             flag = trig_prf & 1
                             if not s["any_trigger"] or flag != s["last_prf"]:
-                                s["fit_if"] = config[0x020] & MASK32
+                                s["block_set"] = dict(committed)
+                                s["fit_if"] = committed[0x020] & MASK32
                             s["any_trigger"] = True
                             s["tag_count"] = (s["tag_count"] + 1) & 3
                             s["last_prf"] = flag
@@ -600,7 +614,7 @@ class Model:
         s["pulse"][1] = c
         s["capture"] = None
 
-    def _release(self, s, config, c, head):
+    def _release(self, s, c, head):
         theta0, freq, tag, t0, t31 = s["staged"]
         s["latency"] = max(s["latency"], c - t31)
         s["pulse"][2] = c
@@ -629,10 +643,13 @@ class Model:
             if s["proc"] and s["j"] < s["shadows"].pulses:
                 s["status"] |= SHORT_BLOCK
                 s["discard"] = True
+            block = read_shadows(s["block_set"], trips)
+            if not same_layout(block, s["shadows"]):
+                s["discard"] = True
             s["proc"] = True
             s["cur"] = flag
             s["j"] = 1
-            s["shadows"] = read_shadows(config, trips)
+            s["shadows"] = block
             load_freq = True
         elif s["proc"]:
             before = s["j"]

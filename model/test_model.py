@@ -18,8 +18,12 @@ def wrap_turns(x):
     return (x + 0.5) % 1.0 - 0.5
 
 
+def committed(writes, cycle=0):
+    return list(writes) + [(cycle, rcp.COMMIT, 1)]
+
+
 def scenario(flags, prt, targets, config, offset_hz=400e3, jitter_hz=50e3, noise=8.0,
-             seed=1, tail_words=64, trips=2, debug=False, pattern=None):
+             seed=1, tail_words=64, trips=2, debug=False, pattern=None, writes=(), aresets=()):
     """Run the model on pulses whose PRT, in words, follows each pulse's flag."""
     words = [8]
     for flag in flags[:-1]:
@@ -27,7 +31,8 @@ def scenario(flags, prt, targets, config, offset_hz=400e3, jitter_hz=50e3, noise
     total = words[-1] + prt[flags[-1]] + tail_words
     pulses = sig.magnetron(words, flags, offset_hz=offset_hz, jitter_hz=jitter_hz, seed=seed)
     signal = sig.synthesize(pulses, targets, total, seed=seed + 100, noise=noise)
-    stim = sig.stimulus(signal, pattern or sig.valid_pattern(5), writes=sig.config_writes(0, **config))
+    stim = sig.stimulus(signal, pattern or sig.valid_pattern(5),
+                        writes=committed(sig.config_writes(0, **config)) + list(writes), aresets=aresets)
     result = rcp.Model(trips=trips, debug=debug).run(stim)
     return result, pulses
 
@@ -187,7 +192,7 @@ def test_skid_high_water_and_latency():
     flags = sig.block_flags([(1, 2), (0, 7), (1, 7)])
     pulses = sig.magnetron(words, flags, offset_hz=200e3, jitter_hz=50e3, seed=5)
     signal = sig.synthesize(pulses, [], words[-1] + 120, seed=6, noise=20.0)
-    stim = sig.stimulus(signal, pattern, lead=0, writes=sig.config_writes(0, gates=4, pulses=7))
+    stim = sig.stimulus(signal, pattern, lead=0, writes=committed(sig.config_writes(0, gates=4, pulses=7)))
     result = rcp.Model().run(stim)
 
     # the lanes wait at each trigger entry, so the buffer peaks with every
@@ -239,3 +244,102 @@ def test_dual_prf_second_trip_with_range_delays():
         assert abs(block_a[gate]["power"] - block_b[gate]["power"]) < 64
         assert block_b[gate]["unfolded"] == 1 and block_b[gate]["trip"] == 2
         assert abs(block_b[gate]["velocity"] / 8192 - true_turns) < 0.01
+
+
+# configuration sets
+
+def block_starts(result):
+    """(acceptance cycle, release) of every trigger that started a block."""
+    starts = []
+    for p in range(1, len(result.releases)):
+        if result.releases[p].flag != result.releases[p - 1].flag:
+            starts.append((result.pulses[p][0], result.releases[p]))
+    return starts
+
+
+def quiet_run(writes=(), aresets=(), pulses=4, config=None):
+    blocks = [(1, 2)] + [(n % 2 ^ 0, pulses) for n in range(6)] + [(0, 1)]
+    config = config or dict(length=16, gates=8, pulses=pulses, shift=18)
+    result, _ = scenario(sig.block_flags(blocks), {0: 200, 1: 240}, [], config, jitter_hz=0,
+                         writes=writes, aresets=aresets)
+    return result
+
+
+def test_writes_wait_for_commit():
+    base = block_starts(quiet_run())
+    second = base[1][0]
+    result = quiet_run(writes=[(second - 40, 0x014, 5), (second - 40, 0x01C, 12)])
+    for _, release in block_starts(result):
+        assert (release.shadows.gates, release.shadows.shift) == (8, 18)
+    result = quiet_run(writes=[(second - 40, 0x014, 5), (second + 400, 0x01C, 12),
+                               (second + 420, rcp.COMMIT, 1)])
+    shadows = [(r.shadows.gates, r.shadows.shift) for _, r in block_starts(result)]
+    assert shadows == [(8, 18), (8, 18)] + [(5, 12)] * 5
+
+
+def test_commit_meets_acceptance():
+    t0 = block_starts(quiet_run())[1][0]
+    for cycle, gates in ((t0 - 1, 5), (t0, 5), (t0 + 1, 8)):
+        result = quiet_run(writes=[(t0 - 60, 0x014, 5), (cycle, rcp.COMMIT, 1)])
+        starts = block_starts(result)
+        assert starts[1][1].shadows.gates == gates
+        assert starts[2][1].shadows.gates == 5
+
+
+def test_commit_between_acceptance_and_release_waits():
+    t0, release = block_starts(quiet_run())[1]
+    result = quiet_run(writes=[(t0 - 60, 0x014, 5), (release.cycle - 2, rcp.COMMIT, 1)])
+    starts = block_starts(result)
+    assert [r.shadows.gates for _, r in starts[:3]] == [8, 8, 5]
+
+
+def test_commit_without_bit_zero_does_nothing():
+    t0 = block_starts(quiet_run())[1][0]
+    result = quiet_run(writes=[(t0 - 60, 0x014, 5), (t0 - 50, rcp.COMMIT, 0xFFFFFFFE)])
+    assert all(r.shadows.gates == 8 for _, r in block_starts(result))
+
+
+def test_fit_if_comes_with_the_block_set():
+    base = [r.freq for _, r in block_starts(quiet_run())]
+    t0 = block_starts(quiet_run())[1][0]
+    if_word = IF_WORD + 0x01000000
+    late = [r.freq for _, r in block_starts(quiet_run(writes=[(t0 - 60, 0x020, if_word),
+                                                              (t0 + 1, rcp.COMMIT, 1)]))]
+    early = [r.freq for _, r in block_starts(quiet_run(writes=[(t0 - 60, 0x020, if_word),
+                                                               (t0, rcp.COMMIT, 1)]))]
+    assert late[:2] == base[:2] and late[2] != base[2]
+    assert early[:1] == base[:1] and early[1] != base[1]
+
+
+def test_layout_change_clears_the_radial():
+    starts = block_starts(quiet_run())
+    during_a = starts[3][0] - 300
+
+    # a new gate count reaches the second block B, which must not pair
+    result = quiet_run(writes=[(during_a, 0x014, 12), (during_a, rcp.COMMIT, 1)])
+    finals = [r for r in result.releases if r.final]
+    # the first radial compares with the defaults
+    assert [r.clear for r in finals] == [True, False, False, True, False, False]
+    assert result.status[0x100] & (rcp.SHORT_BLOCK | rcp.LONG_BLOCK) == 0
+    for trip in (1, 2):
+        fields = [rcp.unpack_record(r) for r in result.records[trip - 1]]
+        unfolded = {radial: {f["unfolded"] for f in fields if f["radial"] == radial}
+                    for radial in (1, 3, 5)}
+        assert unfolded == {1: {1}, 3: {0}, 5: {1}}
+
+    # so does a range delay of the other flag, but not the shift, ratio or IF
+    for address, value, clear in ((0x04C, 16, True), (0x01C, 17, False),
+                                  (0x024, 4, False), (0x020, IF_WORD + 4096, False)):
+        result = quiet_run(writes=[(during_a, address, value), (during_a, rcp.COMMIT, 1)])
+        finals = [r for r in result.releases if r.final]
+        assert finals[3].clear == clear
+
+
+def test_aresetn_counts_as_layout_change():
+    config = dict(length=16, gates=8, pulses=8, shift=18)
+    starts = block_starts(quiet_run(pulses=8, config=config))
+    during_a = starts[3][0] - 300
+    result = quiet_run(pulses=8, config=config, aresets=[(during_a, during_a + 20)])
+    finals = [r for r in result.releases if r.final]
+    assert [r.shadows.gates for r in finals] == [8, 8, 8, 32, 32, 32]
+    assert [r.clear for r in finals] == [True, False, False, True, False, False]

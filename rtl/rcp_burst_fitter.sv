@@ -10,6 +10,7 @@ module rcp_burst_fitter (
   input               [31:0] cfg_fit_if,
   input                      trig_release,
   output logic               fit_idle,
+  output logic               block_load,
   output logic               staged_valid,
   output logic        [1:0]  staged_tag,
   output logic        [31:0] staged_theta,
@@ -80,9 +81,12 @@ module rcp_burst_fitter (
   end
 
   // fit IF and pulse tag
+  // block_load also copies the rest of the committed set in the lane control, in the same cycle
   logic [31:0] fit_if;
   logic        if_loaded;
   logic        last_prf;
+
+  assign block_load = fit_idle & trig_accept & (~if_loaded | (trig_prf != last_prf));
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -91,7 +95,7 @@ module rcp_burst_fitter (
       last_prf <= 1'b0;
       staged_tag <= '0;
     end else if (fit_idle && trig_accept) begin
-      if (!if_loaded || trig_prf != last_prf) begin
+      if (block_load) begin
         fit_if <= cfg_fit_if;
       end
       if_loaded <= 1'b1;

@@ -9,6 +9,7 @@ module rcp_lane_ctrl #(
   input  logic                  head_trig,
   input  logic                  head_prf,
   input  logic [31:0]           staged_freq,
+  input  logic                  block_load,
 
   input  logic [8:0]            cfg_gate_len,
   input  logic [9:0]            cfg_gate_count,
@@ -53,6 +54,44 @@ module rcp_lane_ctrl #(
   assign new_freq = ~seen | (head_prf != current_prf);
   assign nco_freq = (head_trig & new_freq) ? staged_freq : freq;
 
+  // block set, the committed set copied at the acceptance of a trigger that can start a block
+  logic [8:0]           next_gate_len;
+  logic [9:0]           next_gate_count;
+  logic [9:0]           next_block_pulses;
+  logic [4:0]           next_gate_shift;
+  logic [2:0]           next_unfold_na;
+  logic [TRIPS*32-1:0]  next_range_delay;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      next_gate_len <= 9'd16;
+      next_gate_count <= 10'd32;
+      next_block_pulses <= 10'd8;
+      next_gate_shift <= 5'd8;
+      next_unfold_na <= 3'd3;
+      next_range_delay <= '0;
+    end else if (block_load) begin
+      next_gate_len <= cfg_gate_len;
+      next_gate_count <= cfg_gate_count;
+      next_block_pulses <= cfg_block_pulses;
+      next_gate_shift <= cfg_gate_shift;
+      next_unfold_na <= cfg_unfold_na;
+      next_range_delay <= cfg_range_delay;
+    end
+  end
+
+  // gate layout change, registered because the block set settles long before its release
+  logic layout_change;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      layout_change <= 1'b0;
+    end else begin
+      layout_change <= (next_gate_len != gate_len) | (next_gate_count != gate_count)
+                       | (next_range_delay != range_delay);
+    end
+  end
+
   // block decision at a release
   logic        block_start;
   logic [10:0] limit;
@@ -61,6 +100,7 @@ module rcp_lane_ctrl #(
   logic [10:0] pulses_next;
   logic        short_block;
   logic        long_block;
+  logic        layout_clear;
   logic        processed_next;
   logic        final_next;
 
@@ -69,11 +109,12 @@ module rcp_lane_ctrl #(
   assign index_step = (index >= limit) ? limit : index + 11'd1;
   assign short_block = block_start & proc & (index < {1'b0, block_pulses});
   assign long_block = seen & ~block_start & proc & (index_step == limit) & (index != limit);
+  assign layout_clear = block_start & layout_change;
 
   always_comb begin
     if (block_start) begin
       index_next = 11'd1;
-      pulses_next = {1'b0, cfg_block_pulses};
+      pulses_next = {1'b0, next_block_pulses};
     end else if (seen & proc) begin
       index_next = index_step;
       pulses_next = {1'b0, block_pulses};
@@ -109,7 +150,7 @@ module rcp_lane_ctrl #(
         end
         if (final_next) begin
           discard_pending <= 1'b0;
-        end else if (short_block | long_block) begin
+        end else if (short_block | long_block | layout_clear) begin
           discard_pending <= 1'b1;
         end
       end
@@ -126,12 +167,12 @@ module rcp_lane_ctrl #(
       unfold_na <= 3'd3;
       range_delay <= '0;
     end else if (release_now & block_start) begin
-      gate_len <= cfg_gate_len;
-      gate_count <= cfg_gate_count;
-      block_pulses <= cfg_block_pulses;
-      gate_shift <= cfg_gate_shift;
-      unfold_na <= cfg_unfold_na;
-      range_delay <= cfg_range_delay;
+      gate_len <= next_gate_len;
+      gate_count <= next_gate_count;
+      block_pulses <= next_block_pulses;
+      gate_shift <= next_gate_shift;
+      unfold_na <= next_unfold_na;
+      range_delay <= next_range_delay;
     end
   end
 
@@ -147,7 +188,7 @@ module rcp_lane_ctrl #(
       pulse_processed <= processed_next;
       pulse_index <= index_next;
       pulse_radial <= radials;
-      pulse_clear <= discard_pending | short_block | long_block;
+      pulse_clear <= discard_pending | short_block | long_block | layout_clear;
       pulse_prf <= head_prf;
     end
   end

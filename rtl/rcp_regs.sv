@@ -57,6 +57,7 @@ module rcp_regs #(
   localparam logic [9:0] ADDR_GATE_SHIFT = 10'h007;
   localparam logic [9:0] ADDR_FIT_IF = 10'h008;
   localparam logic [9:0] ADDR_UNFOLD = 10'h009;
+  localparam logic [9:0] ADDR_COMMIT = 10'h00A;
   localparam logic [9:0] ADDR_RANGE_DELAY = 10'h010;
   localparam logic [9:0] ADDR_STATUS = 10'h040;
   localparam logic [9:0] ADDR_DROPPED_WORDS = 10'h041;
@@ -105,10 +106,47 @@ module rcp_regs #(
     end
   end
 
-  // configuration registers
+  // configuration registers as written
+  logic [8:0]               gate_len;
+  logic [9:0]               gate_count;
+  logic [9:0]               block_pulses;
+  logic [4:0]               gate_shift;
+  logic [31:0]              fit_if;
+  logic [2:0]               unfold_na;
   logic [TRIPS*2-1:0][15:0] range_delay;
 
-  assign cfg_range_delay = range_delay;
+  always_ff @(posedge aclk) begin
+    if (!arst_sync_n) begin
+      gate_len <= 9'd16;
+      gate_count <= 10'd32;
+      block_pulses <= 10'd8;
+      gate_shift <= 5'd8;
+      fit_if <= 32'h40000000;
+      unfold_na <= 3'd3;
+      range_delay <= '0;
+    end else if (write_take) begin
+      case (write_word)
+        ADDR_GATE_LEN: gate_len <= 9'(merge(32'(gate_len), s_axil_wdata, s_axil_wstrb));
+        ADDR_GATE_COUNT: gate_count <= 10'(merge(32'(gate_count), s_axil_wdata, s_axil_wstrb));
+        ADDR_BLOCK_PULSES: block_pulses <= 10'(merge(32'(block_pulses), s_axil_wdata, s_axil_wstrb));
+        ADDR_GATE_SHIFT: gate_shift <= 5'(merge(32'(gate_shift), s_axil_wdata, s_axil_wstrb));
+        ADDR_FIT_IF: fit_if <= merge(fit_if, s_axil_wdata, s_axil_wstrb);
+        ADDR_UNFOLD: unfold_na <= 3'(merge(32'(unfold_na), s_axil_wdata, s_axil_wstrb));
+        default: begin
+          for (int r = 0; r < TRIPS * 2; r++) begin
+            if (write_word == ADDR_RANGE_DELAY + 10'(r)) begin
+              range_delay[r] <= 16'(merge(32'(range_delay[r]), s_axil_wdata, s_axil_wstrb));
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // committed set, the only configuration that the clk domain reads
+  logic commit_take;
+
+  assign commit_take = write_take & (write_word == ADDR_COMMIT) & s_axil_wstrb[0] & s_axil_wdata[0];
 
   always_ff @(posedge aclk) begin
     if (!arst_sync_n) begin
@@ -118,23 +156,15 @@ module rcp_regs #(
       cfg_gate_shift <= 5'd8;
       cfg_fit_if <= 32'h40000000;
       cfg_unfold_na <= 3'd3;
-      range_delay <= '0;
-    end else if (write_take) begin
-      case (write_word)
-        ADDR_GATE_LEN: cfg_gate_len <= 9'(merge(32'(cfg_gate_len), s_axil_wdata, s_axil_wstrb));
-        ADDR_GATE_COUNT: cfg_gate_count <= 10'(merge(32'(cfg_gate_count), s_axil_wdata, s_axil_wstrb));
-        ADDR_BLOCK_PULSES: cfg_block_pulses <= 10'(merge(32'(cfg_block_pulses), s_axil_wdata, s_axil_wstrb));
-        ADDR_GATE_SHIFT: cfg_gate_shift <= 5'(merge(32'(cfg_gate_shift), s_axil_wdata, s_axil_wstrb));
-        ADDR_FIT_IF: cfg_fit_if <= merge(cfg_fit_if, s_axil_wdata, s_axil_wstrb);
-        ADDR_UNFOLD: cfg_unfold_na <= 3'(merge(32'(cfg_unfold_na), s_axil_wdata, s_axil_wstrb));
-        default: begin
-          for (int r = 0; r < TRIPS * 2; r++) begin
-            if (write_word == ADDR_RANGE_DELAY + 10'(r)) begin
-              range_delay[r] <= 16'(merge(32'(range_delay[r]), s_axil_wdata, s_axil_wstrb));
-            end
-          end
-        end
-      endcase
+      cfg_range_delay <= '0;
+    end else if (commit_take) begin
+      cfg_gate_len <= gate_len;
+      cfg_gate_count <= gate_count;
+      cfg_block_pulses <= block_pulses;
+      cfg_gate_shift <= gate_shift;
+      cfg_fit_if <= fit_if;
+      cfg_unfold_na <= unfold_na;
+      cfg_range_delay <= range_delay;
     end
   end
 
@@ -182,12 +212,12 @@ module rcp_regs #(
   always_comb begin
     case (read_word)
       ADDR_ID: read_value = BLOCK_ID;
-      ADDR_GATE_LEN: read_value = 32'(cfg_gate_len);
-      ADDR_GATE_COUNT: read_value = 32'(cfg_gate_count);
-      ADDR_BLOCK_PULSES: read_value = 32'(cfg_block_pulses);
-      ADDR_GATE_SHIFT: read_value = 32'(cfg_gate_shift);
-      ADDR_FIT_IF: read_value = cfg_fit_if;
-      ADDR_UNFOLD: read_value = 32'(cfg_unfold_na);
+      ADDR_GATE_LEN: read_value = 32'(gate_len);
+      ADDR_GATE_COUNT: read_value = 32'(gate_count);
+      ADDR_BLOCK_PULSES: read_value = 32'(block_pulses);
+      ADDR_GATE_SHIFT: read_value = 32'(gate_shift);
+      ADDR_FIT_IF: read_value = fit_if;
+      ADDR_UNFOLD: read_value = 32'(unfold_na);
       ADDR_STATUS: read_value = 32'(status);
       ADDR_DROPPED_WORDS: read_value = dropped_words;
       ADDR_REJECTED_TRIGGERS: read_value = rejected_triggers;

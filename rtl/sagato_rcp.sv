@@ -84,6 +84,7 @@ module sagato_rcp #(
   logic        trig_accept;
   logic [1:0]  trig_tag;
   logic        fit_idle;
+  logic        block_load;
   logic        staged_valid;
   logic [1:0]  staged_tag;
   logic        lane_advance;
@@ -143,6 +144,7 @@ module sagato_rcp #(
     .cfg_fit_if(cfg_fit_if),
     .trig_release(lane_advance & head_trig),
     .fit_idle(fit_idle),
+    .block_load(block_load),
     .staged_valid(staged_valid),
     .staged_tag(staged_tag),
     .staged_theta(staged_theta),
@@ -179,6 +181,7 @@ module sagato_rcp #(
     .head_trig(head_trig),
     .head_prf(head_prf),
     .staged_freq(staged_freq),
+    .block_load(block_load),
     .cfg_gate_len(cfg_gate_len),
     .cfg_gate_count(cfg_gate_count),
     .cfg_block_pulses(cfg_block_pulses),
