@@ -67,7 +67,9 @@
       "+test=resets",
       "+test=triggers",
       "+test=registers",
-      "+test=stream"
+      "+test=stream",
+      "+test=layout",
+      "+test=commit"
     ]
   },
   "spec": "doc/specification.rst",

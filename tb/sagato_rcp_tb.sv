@@ -9,7 +9,15 @@ module sagato_rcp_tb;
   localparam int MAX_AFC = 2048;
   localparam int MAX_STATUS = 64;
   localparam int MAX_TARGETS = 64;
+  localparam int MAX_RADIALS = 64;
+  localparam int MAX_PULSES = 2048;
   localparam int MAX_REPORTS = 20;
+  localparam int META_SIZE = 24;
+
+  // limits from the specification's rates and fit schedule
+  localparam int SKID_LIMIT = 104;
+  localparam int LATENCY_LIMIT = 104;
+  localparam int FIT_LATENCY = 70;
 
   // meta fields
   localparam int META_CYCLES = 0;
@@ -27,9 +35,15 @@ module sagato_rcp_tb;
   localparam int META_RESET_WAITING = 11 + TRIPS;
   localparam int META_RESET_HALF = 12 + TRIPS;
   localparam int META_QUEUED = 13 + TRIPS;
+  localparam int META_RADIALS = 14 + TRIPS;
 
   localparam int FLAG_FIGURES = 0;
   localparam int FLAG_RECORD_DROPS = 1;
+  localparam int FLAG_PULSE_LATENCY = 2;
+
+  // radial expectations
+  localparam logic [1:0] PAIRING_NONE = 2'd1;
+  localparam logic [1:0] PAIRING_ALL = 2'd2;
 
   // op kinds
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -126,13 +140,14 @@ module sagato_rcp_tb;
   string       test;
   string       case_dir;
   real         period_ns;
-  logic [31:0]  meta [16];
+  logic [31:0]  meta [META_SIZE];
   logic [91:0]  stim [MAX_CYCLES];
   logic [231:0] ops [MAX_OPS];
   logic [128:0] expected [TRIPS * MAX_RECORDS];
   logic [55:0]  afc_expected [MAX_AFC];
   logic [95:0]  status_expected [MAX_STATUS];
   logic [63:0]  targets [MAX_TARGETS];
+  logic [63:0]  radial_expected [MAX_RADIALS];
 
   int n_cycles;
   int n_ops;
@@ -140,6 +155,9 @@ module sagato_rcp_tb;
   int n_afc;
   int n_status;
   int n_targets;
+  int n_radials;
+  int n_pulses = 0;
+  int pulse_afc [MAX_PULSES];
   int stall_pct;
   int lost_expected;
   int drain_cycles;
@@ -149,6 +167,7 @@ module sagato_rcp_tb;
   int queued_expected;
   bit figures;
   bit record_drops;
+  bit pulse_latency;
 
   // run state
   int cycle = -1;
@@ -205,7 +224,7 @@ module sagato_rcp_tb;
     end
     case_dir = {"tests/cases/", test};
 
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < META_SIZE; i++) begin
       meta[i] = '0;
     end
     $readmemh({case_dir, "/meta.hex"}, meta);
@@ -224,12 +243,14 @@ module sagato_rcp_tb;
     reset_waiting_expected = int'(meta[META_RESET_WAITING]);
     reset_half_expected = int'(meta[META_RESET_HALF]);
     queued_expected = int'(meta[META_QUEUED]);
+    n_radials = int'(meta[META_RADIALS]);
     figures = meta[META_FLAGS][FLAG_FIGURES];
     record_drops = meta[META_FLAGS][FLAG_RECORD_DROPS];
+    pulse_latency = meta[META_FLAGS][FLAG_PULSE_LATENCY];
     lfsr = meta[META_SEED] | 32'h1;
 
     if (n_cycles < 1 || n_cycles > MAX_CYCLES || n_ops > MAX_OPS || n_afc > MAX_AFC
-        || n_status > MAX_STATUS || n_targets > MAX_TARGETS) begin
+        || n_status > MAX_STATUS || n_targets > MAX_TARGETS || n_radials > MAX_RADIALS) begin
       $display("BENCH FAIL case %s missing or too large", case_dir);
       $error("case data");
       $finish;
@@ -258,6 +279,37 @@ module sagato_rcp_tb;
     end
     if (n_targets > 0) begin
       $readmemh({case_dir, "/targets.hex"}, targets, 0, n_targets - 1);
+    end
+    if (n_radials > 0) begin
+      $readmemh({case_dir, "/radials.hex"}, radial_expected, 0, n_radials - 1);
+    end
+
+    // every trigger of a sustained run is accepted, and its afc_update follows the 32nd word by the fit
+    // latency, one cycle later at the input register
+    if (pulse_latency) begin
+      for (int c = 0; c < n_cycles; c++) begin
+        if (stim[c][0] && stim[c][1]) begin
+          int count;
+          count = 0;
+          for (int w = c; w < n_cycles; w++) begin
+            if (stim[w][0]) begin
+              count++;
+              if (count == 32) begin
+                if (n_pulses < MAX_PULSES) begin
+                  pulse_afc[n_pulses] = w + 1 + FIT_LATENCY;
+                end
+                n_pulses++;
+                break;
+              end
+            end
+          end
+        end
+      end
+      if (n_pulses > MAX_PULSES) begin
+        $display("BENCH FAIL case %s has too many pulses", case_dir);
+        $error("case data");
+        $finish;
+      end
     end
 
     // ports take the first cycle's values before the first edge
@@ -326,6 +378,7 @@ module sagato_rcp_tb;
   // afc word
   int          afc_seen = 0;
   logic [23:0] afc_last = '0;
+  int          pulses_seen = 0;
 
   // stream
   bit          beat_pending = 1'b0;
@@ -340,6 +393,7 @@ module sagato_rcp_tb;
   int          last_beat_cycle = 0;
   int          targets_seen = 0;
   bit          target_hit [MAX_TARGETS];
+  int          radial_records [MAX_RADIALS];
 
   // records queued at the end of a stall
   bit          queue_window_before = 1'b0;
@@ -351,6 +405,38 @@ module sagato_rcp_tb;
   bit          aresetn_before = 1'b0;
   int          reset_waiting = 0;
   int          reset_half = 0;
+
+  // skid occupancy and release latency, as read over the register port
+  int          read_edge_cycle = -1;
+  int          skid_readings = 0;
+  int          skid_max = 0;
+  int          skid_read_cycle = -1;
+  int          latency_readings = 0;
+  int          latency_max = 0;
+
+  function automatic void note_register(logic [11:0] addr, logic [31:0] value, int edge_cycle);
+    if (addr == ADDR_SKID_HIGH_WATER) begin
+      skid_readings++;
+      skid_read_cycle = edge_cycle;
+      if (int'(value) > skid_max) begin
+        skid_max = int'(value);
+      end
+      $display("skid high water %0d words, read in cycle %0d", value, edge_cycle);
+      if (value > 32'(SKID_LIMIT)) begin
+        fail($sformatf("SKID_HIGH_WATER %0d words, over the limit of %0d", value, SKID_LIMIT));
+      end
+    end
+    if (addr == ADDR_RELEASE_LATENCY) begin
+      latency_readings++;
+      if (int'(value) > latency_max) begin
+        latency_max = int'(value);
+      end
+      if (value > 32'(LATENCY_LIMIT)) begin
+        fail($sformatf("RELEASE_LATENCY %0d cycles in cycle %0d, over the limit of %0d", value, edge_cycle,
+                       LATENCY_LIMIT));
+      end
+    end
+  endfunction
 
   function automatic void reset_meets_stream();
     if (beat_index) begin
@@ -375,6 +461,9 @@ module sagato_rcp_tb;
     end
     for (int i = 0; i < MAX_TARGETS; i++) begin
       target_hit[i] = 1'b0;
+    end
+    for (int i = 0; i < MAX_RADIALS; i++) begin
+      radial_records[i] = 0;
     end
   end
 
@@ -416,6 +505,30 @@ module sagato_rcp_tb;
     end
   endfunction
 
+  // gate numbers, flag and pairing of the radials that the case names, independent of the model's records
+  function automatic void check_radial(logic [127:0] record);
+    for (int i = 0; i < n_radials; i++) begin
+      if (record[127:112] == radial_expected[i][15:0] && record[106:105] == radial_expected[i][17:16]) begin
+        string name;
+        name = $sformatf("radial %0d trip %0d", record[127:112], record[106:105] + 1);
+        if (32'(record[104:96]) != 32'(radial_records[i])) begin
+          fail($sformatf("%s: record %0d has gate %0d", name, radial_records[i], record[104:96]));
+        end
+        if (record[107] != radial_expected[i][18]) begin
+          fail($sformatf("%s: PRF flag %0d, expected %0d", name, record[107], radial_expected[i][18]));
+        end
+        if (radial_expected[i][20:19] == PAIRING_NONE && (record[108] || record[109])) begin
+          fail($sformatf("%s must be unpaired: gate %0d has unfolded %0d and corrected %0d", name,
+                         record[104:96], record[108], record[109]));
+        end
+        if (radial_expected[i][20:19] == PAIRING_ALL && !record[108]) begin
+          fail($sformatf("%s must be paired: gate %0d has unfolded 0", name, record[104:96]));
+        end
+        radial_records[i]++;
+      end
+    end
+  endfunction
+
   function automatic void take_record(logic [127:0] record);
     int k;
     int p;
@@ -428,6 +541,7 @@ module sagato_rcp_tb;
       fail($sformatf("record of trip %0d gate %0d has bits 47:46 of beat 1 set", k + 1, record[104:96]));
     end
     check_targets(record);
+    check_radial(record);
     received[k]++;
     received_total++;
 
@@ -455,6 +569,11 @@ module sagato_rcp_tb;
     // clk side
     if (!rst_n && rst_n_before && clk_reset_seen) begin
       reset_meets_stream();
+      // rst_n clears the high-water mark, so it must have been read after the last word
+      if (last_word_cycle >= 0 && skid_read_cycle < last_word_cycle + 4) begin
+        fail($sformatf("rst_n asserted with no SKID_HIGH_WATER reading since the word of cycle %0d",
+                       last_word_cycle));
+      end
     end
     rst_n_before = rst_n;
     if (!rst_n) begin
@@ -476,6 +595,15 @@ module sagato_rcp_tb;
       end
       afc_seen++;
       afc_last = afc_word;
+      if (pulse_latency) begin
+        if (pulses_seen >= n_pulses) begin
+          fail($sformatf("afc_update in cycle %0d after the last pulse", cycle));
+        end else if (32'(cycle) != 32'(pulse_afc[pulses_seen])) begin
+          fail($sformatf("pulse %0d: afc_update in cycle %0d, expected t31 + %0d = %0d", pulses_seen, cycle,
+                         FIT_LATENCY, pulse_afc[pulses_seen]));
+        end
+        pulses_seen++;
+      end
     end else if (clk_since_reset >= 4 && afc_word != afc_last) begin
       fail($sformatf("afc_word changed to %06h without afc_update", afc_word));
       afc_last = afc_word;
@@ -723,6 +851,7 @@ module sagato_rcp_tb;
       aclk_step();
       step++;
       if (seen_arvalid && seen_arready) begin
+        read_edge_cycle = cycle;
         break;
       end
       if (step > 200) begin
@@ -882,6 +1011,7 @@ module sagato_rcp_tb;
         end
         OP_READ: begin
           axi_read(op[171:160], int'(op[195:192]), value);
+          note_register(op[171:160], value, read_edge_cycle);
           if ((value & op[159:128]) != (op[127:96] & op[159:128])) begin
             fail($sformatf("read of %03h: expected %08h, got %08h (mask %08h)",
                            op[171:160], op[127:96] & op[159:128], value & op[159:128], op[159:128]));
@@ -945,6 +1075,7 @@ module sagato_rcp_tb;
       addr = status_expected[i][43:32];
       mask = status_expected[i][95:64];
       axi_read(addr, 0, value);
+      note_register(addr, value, read_edge_cycle);
       if ((value & mask) != (status_expected[i][31:0] & mask)) begin
         fail($sformatf("register %03h: expected %08h, got %08h (mask %08h)", addr,
                        status_expected[i][31:0] & mask, value & mask, mask));
@@ -986,6 +1117,18 @@ module sagato_rcp_tb;
     if (targets_seen != n_targets) begin
       fail($sformatf("%0d of %0d targets seen", targets_seen, n_targets));
     end
+    for (int i = 0; i < n_radials; i++) begin
+      if (32'(radial_records[i]) != 32'(radial_expected[i][41:32])) begin
+        fail($sformatf("radial %0d trip %0d: %0d records, expected %0d", radial_expected[i][15:0],
+                       radial_expected[i][17:16] + 1, radial_records[i], radial_expected[i][41:32]));
+      end
+    end
+    if (skid_readings == 0 || latency_readings == 0) begin
+      fail("SKID_HIGH_WATER or RELEASE_LATENCY never read");
+    end
+    if (pulse_latency && pulses_seen != n_pulses) begin
+      fail($sformatf("%0d of %0d pulses gave an afc_update", pulses_seen, n_pulses));
+    end
     if (collisions_seen < collisions_expected) begin
       fail($sformatf("%0d same-edge read and write collisions seen, %0d needed", collisions_seen,
                      collisions_expected));
@@ -1002,6 +1145,14 @@ module sagato_rcp_tb;
 
     $display("run %s: %0d cycles, %0d records, %0d afc updates, resets met %0d waiting and %0d half-sent records",
              test, cycle, received_total, afc_seen, reset_waiting, reset_half);
+    $display("run %s: skid high water at most %0d words in %0d readings (limit %0d)", test, skid_max,
+             skid_readings, SKID_LIMIT);
+    $display("run %s: release latency at most %0d cycles in %0d readings (limit %0d)", test, latency_max,
+             latency_readings, LATENCY_LIMIT);
+    if (pulse_latency) begin
+      $display("run %s: %0d of %0d pulses gave afc_update at t31 + %0d", test, pulses_seen, n_pulses,
+               FIT_LATENCY);
+    end
     if (figures) begin
       $display("FIGURE cycles %0d", cycle);
       $display("FIGURE words_per_kcycle %0d",

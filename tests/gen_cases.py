@@ -11,8 +11,8 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import signals  # noqa: E402
-from rcp_model import (CONFIG_DEFAULTS, Model, burst_samples, delay_address, fit_sums, signed,  # noqa: E402
-                       unpack_record)
+from rcp_model import (COMMIT, CONFIG_DEFAULTS, Model, burst_samples, delay_address, fit_sums,  # noqa: E402
+                       signed, unpack_record)
 
 TRIPS = 2
 CASES = ROOT / "tests" / "cases"
@@ -42,6 +42,14 @@ OP_WRITE_AT = 5
 WRITE_DEADLINE = 12
 WRITE_EFFECT = 16
 OP_SPACING = 32
+
+# status registers that the bench holds to the specification's limits
+HIGH_WATER = 0x110
+RELEASE_LATENCY = 0x114
+
+# pairing that a radial's records must show
+PAIRING_NONE = 1
+PAIRING_ALL = 2
 
 IF_WORD = 0x40000000
 
@@ -87,6 +95,8 @@ class Run:
         self.fit_resets = []
         self.queued = 0
         self.queue_checks = []
+        self.pulse_latency = False
+        self.radials = []
 
     @property
     def now(self):
@@ -127,10 +137,11 @@ class Run:
 
     # resets
 
-    def reset(self, length, before=4, after=8):
+    def reset(self, length, before=36, after=8):
         """rst_n alone for length cycles, with idle input around it."""
         self.idle(before)
         first = self.now
+        self.read_high_water(first)
         self.idle(length)
         last = self.now - 1
         self.resets.append((first, last))
@@ -146,6 +157,14 @@ class Run:
         first, _ = self.reset(length, before=t31 + offset - self.now)
         self.fit_resets.append((trigger, first, offset))
         return first
+
+    def read_high_water(self, reset_cycle, lead=24):
+        """SKID_HIGH_WATER read after the last word and before rst_n clears it."""
+        last_word = max(c for c in range(reset_cycle) if self.valid[c])
+        start = max(self.op_cursor, reset_cycle - lead)
+        if start < last_word + 4 or start > reset_cycle - lead + 8:
+            raise ValueError(f"{self.name}: no room for a high-water read before rst_n in cycle {reset_cycle}")
+        self.read_status(HIGH_WATER, at=start)
 
     def areset(self, first, length):
         """aresetn alone, placed over cycles already laid."""
@@ -173,7 +192,7 @@ class Run:
         self.op_cursor = start + OP_SPACING
         return start
 
-    def write(self, address, value, at=None, strb=0xF, guard=True, exact=False, **fields):
+    def write(self, address, value, at=None, strb=0xF, guard=None, exact=False, **fields):
         start = self.slot(at, exact)
         old = self.register.get(address, 0)
         merged = old
@@ -183,13 +202,27 @@ class Run:
         self._op(OP_WRITE, start, deadline=start + WRITE_DEADLINE, addr=address, data=value,
                  strb=strb, **fields)
         effect = start + WRITE_EFFECT
-        if address in FIELD_MASKS or address == 0x100:
-            self.writes.append((effect, address, merged if address != 0x100 else value))
         if address in FIELD_MASKS:
+            self.writes.append((effect, address, merged))
             self.register[address] = merged
+        elif address == COMMIT:
+            self.writes.append((effect, address, value if strb & 1 else 0))
+        elif address == 0x100:
+            self.writes.append((effect, address, value))
+        # only a commit meets the copy at a block's first trigger
+        if guard is None:
+            guard = address == COMMIT
         if guard:
             self.guards.append((start - 2, effect + 4, f"write {address:03x}"))
         return start
+
+    def commit(self, at=None, **fields):
+        return self.write(COMMIT, 1, at, **fields)
+
+    def settled(self, commit):
+        """The commit in cycle commit is taken before a trigger laid from now on."""
+        if commit + WRITE_EFFECT + 8 > self.now:
+            raise ValueError(f"{self.name}: commit in cycle {commit} misses the block at cycle {self.now}")
 
     def configure(self, at=None, **settings):
         names = {"length": 0x010, "gates": 0x014, "pulses": 0x018, "shift": 0x01C,
@@ -203,6 +236,7 @@ class Run:
         for address, value in changes:
             if self.register[address] != value:
                 self.write(address, value, at)
+        return self.commit(at)
 
     def read(self, address, expect, mask=0xFFFFFFFF, at=None, exact=False, **fields):
         start = self.slot(at, exact)
@@ -217,6 +251,17 @@ class Run:
         op = self.read(address, 0, mask, at)
         op["from_model"] = True
         return op
+
+    def read_latency(self, at):
+        """RELEASE_LATENCY read, expected from the model's releases before it."""
+        op = self.read(RELEASE_LATENCY, 0, at=at, exact=True)
+        op["from_releases"] = True
+        return op
+
+    def expect_radial(self, radial, flag, gates, pairing):
+        """Gates and pairing of one radial in every trip, as the run intends them."""
+        for trip in range(1, TRIPS + 1):
+            self.radials.append((radial, trip, flag, gates, pairing))
 
     def queue(self, stall_from, window, count):
         """At least count records wait in the FIFO at the end of a stall, ending in cycle window."""
@@ -301,11 +346,18 @@ class Run:
         self._check_queues(result)
         self._check_carriers()
 
+        self._check_radials(result)
+        self._check_pulse_latency(result)
+
         # status reads during the run
         for op in self.ops:
             if op.pop("from_model", False):
                 prefix = self._prefix(op["start"])
                 op["expect"] = Model(trips=TRIPS).run(prefix, drain=False).status[op["addr"]]
+            if op.pop("from_releases", False):
+                since = max([first for first, _ in self.resets if first <= op["start"]], default=0)
+                op["expect"] = max([r.cycle - r.t31 for r in result.releases
+                                    if since <= r.cycle < op["start"] - 2], default=0)
         return result
 
     def _prefix(self, cycle):
@@ -348,22 +400,48 @@ class Run:
                 if not lag_i < 0 <= lag_q:
                     raise ValueError(f"{self.name}: burst at cycle {cycle} gives lag-1 sum {lag_i}, {lag_q}")
 
+    def _check_pulse_latency(self, result):
+        # the bench finds t31 from the stimulus and needs every trigger accepted
+        if not self.pulse_latency:
+            return
+        triggers = sorted([c for c, _ in self.pulses] + list(self.raw_triggers))
+        found = [(t0 - 1, last_burst_cycle(self, t0 - 1), release) for t0, _, release in result.pulses]
+        expected = [(c, last_burst_cycle(self, c)) for c in triggers]
+        if ([f[:2] for f in found] != expected or result.rejected_triggers
+                or [cycle for cycle, _ in result.afc] != [t31 + 70 for _, t31 in expected]
+                or any(release != t31 + 70 for _, t31, release in found)):
+            raise ValueError(f"{self.name}: a pulse is not accepted, or its fit or release is not at t31 + 70")
+
+    def _check_radials(self, result):
+        # the model must agree with what the run intends, before the bench holds the design to it
+        if self.radials and any(first > 0 for first, _ in self.resets):
+            raise ValueError(f"{self.name}: radial numbers start again after rst_n")
+        seen = set()
+        for radial, trip, flag, gates, pairing in self.radials:
+            if (radial, trip) in seen:
+                raise ValueError(f"{self.name}: radial {radial} of trip {trip} is listed twice")
+            seen.add((radial, trip))
+            fields = [f for f in map(unpack_record, result.records[trip - 1]) if f["radial"] == radial]
+            unfolded = {f["unfolded"] for f in fields}
+            if ([f["gate"] for f in fields] != list(range(gates)) or {f["flag"] for f in fields} != {flag}
+                    or (pairing == PAIRING_NONE and unfolded != {0})
+                    or (pairing == PAIRING_ALL and unfolded != {1})):
+                raise ValueError(f"{self.name}: model radial {radial} of trip {trip} has gates "
+                                 f"{[f['gate'] for f in fields][:4]}.. ({len(fields)}), unfolded {unfolded}")
+
     def _check_guards(self, result):
-        # configuration is sampled at block starts and, for FIT_IF, at a trigger with a new flag
+        # the committed set is copied at the first accepted trigger after rst_n and at each new flag
         samples = []
-        previous = {}
-        segment_starts = [first for first, _ in self.resets]
-        for release in result.releases:
-            key = sum(1 for s in segment_starts if s <= release.cycle)
-            if key in previous and previous[key] != release.flag:
-                samples.append(release.cycle)
-            previous[key] = release.flag
         last_flag = None
+        segment = 0
+        segment_starts = [first for first, _ in self.resets]
         for t0, _, _ in result.pulses:
             flag = self.cycles[t0 - 1][4]
-            if flag != last_flag:
+            key = sum(1 for s in segment_starts if s <= t0)
+            if flag != last_flag or key != segment:
                 samples.append(t0)
             last_flag = flag
+            segment = key
         for first, last, what in self.guards:
             for cycle in samples:
                 if first <= cycle <= last:
@@ -457,10 +535,14 @@ def write_case(run, result):
     lines = [HEADER] + [hexline(t, 16) for t in run.expect_targets]
     (folder / "targets.hex").write_text("".join(lines))
 
+    lines = [HEADER] + [hexline(radial | (trip - 1) << 16 | flag << 18 | pairing << 19 | gates << 32, 16)
+                        for radial, trip, flag, gates, pairing in run.radials]
+    (folder / "radials.hex").write_text("".join(lines))
+
     meta = [len(run.cycles), len(run.ops)] + [len(result.records[k]) for k in range(TRIPS)]
     meta += [len(result.afc), len(expected), len(run.expect_targets), run.stall_pct, run.seed, lost,
-             int(run.figures) | int(run.record_drops) << 1, run.drain, run.collisions,
-             run.reset_waiting, run.reset_half, run.queued]
+             int(run.figures) | int(run.record_drops) << 1 | int(run.pulse_latency) << 2, run.drain,
+             run.collisions, run.reset_waiting, run.reset_half, run.queued, len(run.radials)]
     (folder / "meta.hex").write_text(HEADER + "".join(hexline(v, 8) for v in meta))
 
     records = sum(len(result.records[k]) for k in range(TRIPS))
@@ -504,6 +586,26 @@ def drain_words(run, count=64):
     run.words(count * 5 // 4)
 
 
+def last_burst_cycle(run, trigger):
+    """t31 of a pulse: the input cycle of the 32nd word from the trigger word on."""
+    words = [c for c in range(trigger, run.now) if run.valid[c]][:32]
+    if len(words) < 32:
+        raise ValueError(f"{run.name}: pulse at cycle {trigger} has fewer than 32 words")
+    return words[-1] + 1
+
+
+def exact_commit(run, cycle):
+    """A COMMIT taken on the aclk edge that starts the given cycle."""
+    if cycle % 2:
+        raise ValueError(f"{run.name}: no aclk edge starts cycle {cycle}")
+    start = cycle - 80
+    if start < run.op_cursor:
+        raise ValueError(f"{run.name}: commit for cycle {cycle} meets the op of cycle {run.op_cursor - OP_SPACING}")
+    run._op(OP_WRITE_AT, start, deadline=cycle, addr=COMMIT, data=1)
+    run.op_cursor = cycle + OP_SPACING
+    run.writes.append((cycle, COMMIT, 1))
+
+
 # runs
 
 def workload():
@@ -526,6 +628,11 @@ def workload():
     run.block(1, 32, prt_b)
     drain_words(run)
     run.idle(64)
+
+    # every trigger is accepted, and RELEASE_LATENCY is read after each release
+    run.pulse_latency = True
+    for trigger, _ in run.pulses:
+        run.read_latency(last_burst_cycle(run, trigger) + 76)
     return run
 
 
@@ -560,6 +667,7 @@ def unfold():
     for pair in range(2):
         first = run.block(0, 4, prt_a)
         run.write(0x01C, rng.choice((17, 18, 19)), at=first[1] + 300)
+        run.settled(run.commit(at=first[1] + 300))
         run.block(1, 4, prt_b)
     drain_words(run)
 
@@ -571,7 +679,11 @@ def unfold():
 
 
 def configs():
-    """A new configuration at every block start, starting with block B, and a window ending at the trigger."""
+    """A new configuration at every block start, starting with block B, and a window ending at the trigger.
+
+    Each block B after the first keeps the gate layout of the block A before it and changes the rest, so it
+    must pair.
+    """
     run = Run("config", 31)
     rng = random.Random(run.seed)
     start(run)
@@ -615,6 +727,16 @@ def configs():
                   "config": dict(length=16, gates=min(4, narrowest_b), shift=4, ratio=3, fit_if=IF_WORD,
                                  delays={(1, 0): 4, (1, 1): 4, (2, 0): 8, (2, 1): 8})})
 
+    for number in range(2, len(specs), 2):
+        block_a = specs[number - 1]
+        for key in ("length", "gates", "delays"):
+            specs[number]["config"][key] = block_a["config"][key]
+        specs[number]["prt"] = max(specs[number]["prt"], block_a["prt"])
+    for number, spec in enumerate(specs):
+        paired = number % 2 == 0 and number > 0
+        run.expect_radial(number, (number + 1) & 1, spec["config"]["gates"],
+                          PAIRING_ALL if paired else PAIRING_NONE)
+
     run.configure(pulses=specs[0]["pulses"], **specs[0]["config"])
     run.idle(run.op_cursor - run.now + 8)
 
@@ -624,7 +746,7 @@ def configs():
         first = run.block((number + 1) & 1, spec["pulses"], spec["prt"])
         if number + 1 < len(specs):
             following = specs[number + 1]
-            run.configure(at=first[0] + 130, pulses=following["pulses"], **following["config"])
+            run.settled(run.configure(at=first[0] + 24, pulses=following["pulses"], **following["config"]))
     drain_words(run)
     run.idle(64)
     return run
@@ -706,26 +828,27 @@ def resets():
     run.block(1, 3, prt_b)
     run.block(0, 3, prt_a)
 
-    # aresetn alone in mid-traffic from an even cycle, the last radial stalled
+    # aresetn alone in mid-traffic from an even cycle, the last radial stalled. The longer PRT leaves room
+    # for the configuration and its commit before the next block.
     stall_from = run.block(1, 3, prt_b)[-1]
-    pulses = run.block(0, 3, prt_a)
+    pulses = run.block(0, 3, prt_a + 100)
     first = pulses[1] + 40
     last = run.areset(first, 16)
     run.mark(stall_from, last + 20, STALL)
     run.lose_radial(first, kept=0)
     run.read_register(0x010, at=last + 1, exact=True)
-    run.configure(at=last + 40, **config)
+    run.settled(run.configure(at=last + 40, **config))
 
     # aresetn alone from an odd cycle with a record half sent
     stall_from = run.block(1, 3, prt_b)[-1]
-    pulses = run.block(0, 3, prt_a)
+    pulses = run.block(0, 3, prt_a + 100)
     first = pulses[1] + 41
     last = run.areset(first, 16)
     run.mark(stall_from, last + 20, SINGLE_BEAT)
     run.lose_radial(first, kept=0)
     run.write(0x018, 3, at=last + 1, exact=True)
     run.read_register(0x018, at=last + 40)
-    run.configure(at=last + 80, **config)
+    run.settled(run.configure(at=last + 80, **config))
     run.block(1, 3, prt_b)
     run.block(0, 3, prt_a)
 
@@ -733,8 +856,9 @@ def resets():
     # radial has left
     for parity in (1, 0):
         run.words(400)
-        run.idle(8 + (parity - run.now % 2) % 2)
+        run.idle(60 + (parity - run.now % 2) % 2)
         first = run.now
+        run.read_high_water(first, lead=48)
         run.resets.append((first, first + 7))
         run.mark(first, first + 7, RESET)
         run.areset(first, 16)
@@ -816,7 +940,7 @@ def triggers():
 
 
 def registers():
-    """Register access rules, request collisions and a write at a block start."""
+    """Register access rules, request collisions, and commits that miss, meet and follow a block start."""
     run = Run("registers", 71)
     prt_a, prt_b = 150, 200
     start(run)
@@ -825,7 +949,7 @@ def registers():
     run.read(0x000, ID_VALUE)
     for address in (0x010, 0x014, 0x018, 0x01C, 0x020, 0x024, 0x040, 0x044, 0x048, 0x04C):
         run.read_register(address)
-    for address in (0x004, 0x028, 0x050, 0x080, 0x0FC, 0x11C, 0x200, 0xFFC):
+    for address in (0x004, COMMIT, 0x050, 0x080, 0x0FC, 0x11C, 0x200, 0xFFC):
         run.read(address, 0)
     for address in (0x004, 0x050, 0x200, 0xFFC):
         run.write(address, 0xDEADBEEF)
@@ -880,32 +1004,49 @@ def registers():
     run.writes.append((start_op + WRITE_EFFECT + 8, 0x024, 5))
     run.register[0x024] = 5
 
+    # COMMIT is write-only
+    run.commit()
+    run.read(COMMIT, 0)
+    run.write(COMMIT, 0xFFFFFFFF)
+    run.read(COMMIT, 0)
+
     # traffic with the configuration of the first blocks
     run.configure(length=16, gates=5, pulses=3, shift=17, ratio=3,
                   delays={(1, 0): 8, (1, 1): 8, (2, 0): 40, (2, 1): 0})
     run.idle(run.op_cursor - run.now + 8)
     run.targets = [signals.Target(delay=12, amplitude=700, doppler_hz=5e5, extent=40)]
     run.pulse(1, prt_b)
-    for flag in (0, 1, 0, 1):
-        # an odd trigger cycle puts the block start on a rising aclk edge
-        run.idle(1 - run.now % 2)
-        run.block(flag, 3, (prt_a, prt_b)[flag])
+
+    # a gate count written without a commit, and commits without bit 0 or its strobe, leave block 1 alone
+    first = run.block(0, 3, prt_a)
+    run.write(0x014, 3, at=first[0] + 20)
+    run.write(COMMIT, 1, at=first[0] + 20, strb=0xE)
+    run.write(COMMIT, 0xFFFFFFFE, at=first[0] + 20)
+    first = run.block(1, 3, prt_b)
+    run.expect_radial(0, 0, 5, PAIRING_NONE)
+    run.expect_radial(1, 1, 5, PAIRING_ALL)
+
+    # a commit taken on the aclk edge that starts block 2's trigger input cycle reaches block 2
+    run.write(0x014, 4, at=first[0] + 20)
+    run.write(0x01C, 16, at=first[0] + 20)
+    run.idle(1 - run.now % 2)
+    first = run.block(0, 3, prt_a)
+    exact_commit(run, first[0] + 1)
+    run.expect_radial(2, 0, 4, PAIRING_NONE)
+
+    # one taken on the copy edge at the end of block 3's trigger input cycle waits for block 4
+    run.write(0x014, 3, at=first[0] + 40)
+    run.write(0x01C, 18, at=first[0] + 40)
+    run.idle(run.now % 2)
+    first = run.block(1, 3, prt_b)
+    exact_commit(run, first[0] + 2)
+    run.expect_radial(3, 1, 4, PAIRING_ALL)
+    run.block(0, 3, prt_a)
+    run.block(1, 3, prt_b)
+    run.expect_radial(4, 0, 3, PAIRING_NONE)
+    run.expect_radial(5, 1, 3, PAIRING_ALL)
     drain_words(run)
     run.idle(64)
-
-    # a gate shift written at the edge of the third block start reaches that block, one written an aclk
-    # cycle after the fourth does not
-    result = run.build()
-    starts = []
-    for previous, release in zip(result.releases, result.releases[1:]):
-        if release.flag != previous.flag:
-            starts.append(release.cycle)
-    for start_cycle, offset, shift in ((starts[2], 0, 16), (starts[3], 2, 18)):
-        if start_cycle % 2:
-            raise ValueError(f"registers: block start in odd cycle {start_cycle}")
-        run._op(OP_WRITE_AT, start_cycle - 80, deadline=start_cycle + offset, addr=0x01C, data=shift)
-        run.writes.append((start_cycle + offset, 0x01C, shift))
-        run.register[0x01C] = shift
     return run
 
 
@@ -937,9 +1078,94 @@ def stream():
     return run
 
 
+def layout():
+    """A new gate count, gate length and range delay, and an aresetn, each between blocks A and B."""
+    run = Run("layout", 91)
+    long_a, long_b, short = 2100, 4100, 260
+    start(run)
+    run.configure(length=16, gates=100, pulses=3, shift=17, ratio=3,
+                  delays={(1, 0): 8, (1, 1): 8, (2, 0): 40, (2, 1): 8})
+    run.idle(run.op_cursor - run.now + 8)
+    run.targets = [
+        signals.Target(delay=20, amplitude=600, doppler_hz=3e5, extent=40),
+        signals.Target(delay=1700, amplitude=500, doppler_hz=-4e5, extent=400),
+        signals.Target(delay=2900, amplitude=400, doppler_hz=6e5, extent=200),
+    ]
+    radials = iter(range(64))
+
+    def block(flag, prt, gates, pairing, pulses=3):
+        first = run.block(flag, pulses, prt)
+        run.expect_radial(next(radials), flag, gates, pairing)
+        return first
+
+    run.pulse(1, short)
+
+    # N from 100 to 200 during block A: block B's gates 100 to 199 have no block A velocity
+    first = block(0, long_a, 100, PAIRING_NONE)
+    run.write(0x014, 200, at=first[0] + 24)
+    run.settled(run.commit(at=first[0] + 24))
+    block(1, long_b, 200, PAIRING_NONE)
+    block(0, long_b, 200, PAIRING_NONE)
+    first = block(1, long_b, 200, PAIRING_ALL)
+    run.settled(run.configure(at=first[0] + 24, gates=8))
+
+    # the clear at a block A start leaves the next block B paired
+    block(0, short, 8, PAIRING_NONE)
+    block(1, short, 8, PAIRING_ALL)
+
+    # a new gate length, then a new range delay of flag 0, which block B does not use
+    for address, value in ((0x010, 20), (delay_address(2, 0), 24)):
+        first = block(0, short, 8, PAIRING_NONE)
+        run.write(address, value, at=first[0] + 24)
+        run.settled(run.commit(at=first[0] + 24))
+        block(1, short, 8, PAIRING_NONE)
+        block(0, short, 8, PAIRING_NONE)
+        block(1, short, 8, PAIRING_ALL)
+
+    # aresetn in mid-block returns the committed set to the defaults of 32 gates and 8 pulses
+    pulses = block(0, short, 8, PAIRING_NONE)
+    run.areset(pulses[1] + 40, 16)
+    first = block(1, 660, 32, PAIRING_NONE, pulses=8)
+    run.settled(run.configure(at=first[0] + 24, length=20, gates=8, pulses=3, shift=17,
+                              delays={(1, 0): 8, (1, 1): 8, (2, 0): 24, (2, 1): 8}))
+    block(0, short, 8, PAIRING_NONE)
+    block(1, short, 8, PAIRING_ALL)
+    drain_words(run)
+    run.idle(64)
+    return run
+
+
+def commits():
+    """A block start between the writes of a new gate count and gate length, and a commit after both."""
+    run = Run("commit", 101)
+    prt_a, prt_b = 250, 260
+    start(run)
+    run.configure(length=16, gates=6, pulses=3, shift=17, ratio=3,
+                  delays={(1, 0): 4, (1, 1): 4, (2, 0): 12, (2, 1): 4})
+    run.idle(run.op_cursor - run.now + 8)
+    run.targets = [signals.Target(delay=20, amplitude=700, doppler_hz=4e5, extent=60)]
+    run.pulse(1, prt_b)
+
+    first = run.block(0, 3, prt_a)
+    run.write(0x014, 9, at=first[0] + 24)
+    run.read_register(0x014)
+    first = run.block(1, 3, prt_b)
+    run.write(0x010, 20, at=first[0] + 24)
+    run.settled(run.commit(at=first[0] + 24))
+    run.block(0, 3, prt_a)
+    run.block(1, 3, prt_b)
+    run.expect_radial(0, 0, 6, PAIRING_NONE)
+    run.expect_radial(1, 1, 6, PAIRING_ALL)
+    run.expect_radial(2, 0, 9, PAIRING_NONE)
+    run.expect_radial(3, 1, 9, PAIRING_ALL)
+    drain_words(run)
+    run.idle(64)
+    return run
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    for build in (workload, unfold, configs, blocks, resets, triggers, registers, stream):
+    for build in (workload, unfold, configs, blocks, resets, triggers, registers, stream, layout, commits):
         run = build()
         result = run.build()
         for trip, gate, turns in getattr(run, "turns", ()):
