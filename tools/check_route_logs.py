@@ -20,14 +20,14 @@ def pending_keys(path):
     return keys
 
 
-def check(route_log, finish_log, pending, design):
+def check(route_log, eco_log, finish_log, pending, design):
     faults = []
-    route_text = route_log.read_text()
-    counts = DRC.findall(route_text)
-    if not counts:
-        faults.append(f"no router DRC count in {route_log}")
-    elif int(counts[-1]) and f"{design}:routing" not in pending:
-        faults.append(f"{counts[-1]} router DRC violations after the last detailed route")
+    for log in (route_log, eco_log):
+        counts = DRC.findall(log.read_text())
+        if not counts:
+            faults.append(f"no router DRC count in {log}")
+        elif int(counts[-1]) and f"{design}:routing" not in pending:
+            faults.append(f"{counts[-1]} router DRC violations at the end of {log.name}")
 
     finish_text = finish_log.read_text()
     antenna = ANTENNA.findall(finish_text)
@@ -51,24 +51,29 @@ def check(route_log, finish_log, pending, design):
 
 def selftest():
     good_route = "Number of violations = 3.\nNumber of violations = 0.\n"
+    good_eco = "Number of violations = 124.\nNumber of violations = 0.\n"
     good_finish = ("Found 0 net violations.\nFound 0 pin violations.\n"
                    "slow: setup WNS 0.404 TNS 0.000, hold WNS 0.234 TNS 0.000\n"
                    "fast: setup WNS 2.841 TNS 0.000, hold WNS 0.098 TNS 0.000\n")
     cases = [
-        ("clean", good_route, good_finish, 0),
-        ("drc", good_route + "Number of violations = 5.\n", good_finish, 1),
-        ("hold", good_route, good_finish.replace("hold WNS 0.098", "hold WNS -0.012"), 1),
-        ("missing corner", good_route, good_finish.splitlines()[2] + "\n", 1),
-        ("no count", "", good_finish, 1),
+        ("clean", good_route, good_eco, good_finish, 0),
+        ("drc", good_route + "Number of violations = 5.\n", good_eco, good_finish, 1),
+        ("eco drc", good_route, good_eco + "Number of violations = 2.\n", good_finish, 1),
+        ("hold", good_route, good_eco, good_finish.replace("hold WNS 0.098", "hold WNS -0.012"), 1),
+        ("missing corner", good_route, good_eco, good_finish.splitlines()[2] + "\n", 1),
+        ("no count", "", good_eco, good_finish, 1),
+        ("no eco count", good_route, "", good_finish, 1),
     ]
     ok = True
     with tempfile.TemporaryDirectory() as folder:
-        for name, route, finish, expected in cases:
+        for name, route, eco, finish, expected in cases:
             route_log = Path(folder, "route.log")
+            eco_log = Path(folder, "eco.log")
             finish_log = Path(folder, "finish.log")
             route_log.write_text(route)
+            eco_log.write_text(eco)
             finish_log.write_text(finish)
-            faults = check(route_log, finish_log, set(), "sagato_rcp")
+            faults = check(route_log, eco_log, finish_log, set(), "sagato_rcp")
             caught = len(faults)
             if bool(caught) != bool(expected):
                 ok = False
@@ -86,11 +91,11 @@ def main():
     if args.selftest:
         return selftest()
     logs = Path(args.logs)
-    for name in ("route.log", "finish.log"):
+    for name in ("route.log", "eco.log", "finish.log"):
         if not (logs / name).exists():
             print(f"route check: FAIL, {logs / name} is missing")
             return 1
-    faults = check(logs / "route.log", logs / "finish.log", pending_keys(Path(args.pending)), args.design)
+    faults = check(logs / "route.log", logs / "eco.log", logs / "finish.log", pending_keys(Path(args.pending)), args.design)
     for fault in faults:
         print(f"route check: {fault}")
     print(f"route check: {'FAIL' if faults else 'PASS'}")

@@ -19,6 +19,9 @@ $(FLOW_DIR)/%.v: $(FLOW_DIR)/%.odb
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(ROUTER) -no_init -threads 4 /dev/stdin > $(FLOW_DIR)/logs/$*_netlist.log 2>&1 \
 		|| (rm -f $@; tail -20 $(FLOW_DIR)/logs/$*_netlist.log; exit 1)
 
+# scan shift through the chains, built from Verilator's options and the C++ harness
+SCAN_SHIFT_SIM = poppy verilate
+
 # four-state simulation, and the equivalence proof against the RTL
 FOUR_STATE_SIM = poppy sim -nospecify --threads 4 --top four_state_sim
 EQUIVALENCE = python3 tools/eqcheck_job.py
