@@ -39,21 +39,6 @@ check_placement
 check_antennas
 
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-
-# Estimates read input nets slow, so hold at some ports is first seen on extracted wires. A round of hold repair
-# on them pads what is short, and routes the changed nets again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
-read_spef $build_dir/6_route.spef
-read_sdc $sdc
-report_worst_slack -min -digits 3
-if {[worst_slack -min] < $routed_hold_margin} {
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $routed_hold_margin
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
-}
 detailed_route -check_only -output_drc $build_dir/reports/route_check.rpt
 
 filler_placement $fill_cells
