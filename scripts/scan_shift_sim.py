@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -276,13 +277,13 @@ def pattern(index, length):
     return bits
 
 
-def simulate(netlist_path, model_files, out_dir, shifts, jobs, seed):
+def simulate(simulator, netlist_path, model_files, out_dir, shifts, jobs, seed):
     objects = out_dir / "obj"
-    command = ["verilator", "--cc", "--exe", "--build", "-j", str(jobs), "--top-module", TOP,
+    command = [*shlex.split(simulator), "--cc", "--exe", "--build", "-j", str(jobs), "--top-module", TOP,
                "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-CFLAGS", "-O0", "-Mdir", str(objects), "-o", "scan_shift_sim",
                str(HARNESS), *[str(path) for path in model_files], str(netlist_path)]
-    build_seconds = run(command, out_dir / "verilator.log", 3600)
+    build_seconds = run(command, out_dir / "build.log", 3600)
 
     patterns = [pattern(index, shifts) for index in range(CHAINS)]
     stimulus = out_dir / "stimulus.hex"
@@ -309,7 +310,7 @@ def delays(sent, seen):
     return [delay for delay in range(1, longest + 1) if seen[delay - 1:] == sent[:len(sent) - delay + 1]]
 
 
-def check(netlist_path, out_dir, jobs, seed):
+def check(simulator, netlist_path, out_dir, jobs, seed):
     out_dir.mkdir(parents=True, exist_ok=True)
     model_files = write_models(out_dir)
     masters = read_masters(model_files)
@@ -320,7 +321,8 @@ def check(netlist_path, out_dir, jobs, seed):
 
     lengths = [len(chain["flops"]) for chain in chains]
     shifts = max(max(lengths), summary["scan_flops"] // CHAINS) + TAIL
-    patterns, outputs, build_seconds, run_seconds = simulate(netlist_path, model_files, out_dir, shifts, jobs, seed)
+    patterns, outputs, build_seconds, run_seconds = simulate(simulator, netlist_path, model_files, out_dir,
+                                                             shifts, jobs, seed)
 
     rows = []
     for chain in chains:
@@ -344,7 +346,7 @@ def check(netlist_path, out_dir, jobs, seed):
              f"scan flip-flops {summary['scan_flops']}, without scan {summary['plain_flops']}, "
              f"on no chain {summary['off_chain']}",
              f"scan enables {summary['enables']}, not from scan_en {summary['enables_wrong']}",
-             f"shift cycles {shifts}, seed {seed}",
+             f"simulator {simulator}, shift cycles {shifts}, seed {seed}",
              f"trace {trace_seconds:.0f} s, build {build_seconds:.0f} s, run {run_seconds:.1f} s",
              "",
              f"{'chain':>5}  {'clock':<8} {'traced':>7} {'measured':>9}  result"]
@@ -384,6 +386,8 @@ def cut_chain(netlist_path, out_dir):
 def main():
     parser = argparse.ArgumentParser(description="scan shift through every chain of a netlist")
     parser.add_argument("netlist")
+    parser.add_argument("--simulator", required=True,
+                        help="command that takes Verilator's options and a C++ harness and builds the model")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
@@ -396,13 +400,13 @@ def main():
         if not netlist.is_file():
             raise CheckError(f"no netlist {netlist}")
         if not arguments.selftest:
-            _, _, problems, report = check(netlist, out_dir, arguments.jobs, arguments.seed)
+            _, _, problems, report = check(arguments.simulator, netlist, out_dir, arguments.jobs, arguments.seed)
             print(report, end="")
             return 1 if problems else 0
 
         cut, victim, position = cut_chain(netlist, out_dir)
         print(f"cut: SCD of {victim}, flop {position} of chain {SELFTEST_CHAIN}, in {cut}")
-        _, rows, problems, report = check(cut, out_dir, arguments.jobs, arguments.seed)
+        _, rows, problems, report = check(arguments.simulator, cut, out_dir, arguments.jobs, arguments.seed)
         print(report, end="")
         failed = {index for index, _, _, _, status in rows if status != "pass"}
         traced = any(problem.startswith(f"chain {SELFTEST_CHAIN}: broken") for problem in problems)
