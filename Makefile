@@ -54,7 +54,10 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl
 	$(call run_stage,route)
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/6_route.odb flow/finish.tcl
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl
+	$(call run_stage,eco)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/7_eco.odb flow/finish.tcl
 	$(call run_stage,finish)
 
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def ;
@@ -110,13 +113,18 @@ clean:
 # checks that need no layout
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: test-model function early ci picture check-route layout-signoff
+.PHONY: test-model function early ci picture check-route layout-signoff signoff signoff-whole own-checks
+
+# cores of the sign-off runs, pinned so that runs side by side fit the machine
+FUNCTION_CORES := 3
+LAYOUT_CORES := 5
+SIGNOFF_CORES := 10
 
 test-model:
 	python3 -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def
@@ -127,15 +135,43 @@ check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --selftest
 	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs
 
-ci: test-model function check-floorplan check-floorplan-selftest early gds check-route layout-signoff \
-	equiv equiv-selftest scan-sim scan-sim-selftest four-state four-state-selftest check-topmetal2 \
-	check-clocks check-clocks-selftest
+# the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
+CI_FUNCTION := test-model function four-state-selftest mutant-tests
+CI_LAYOUT := check-floorplan check-floorplan-selftest early check-route layout-signoff equiv equiv-selftest \
+	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest
+
+.PHONY: ci-function ci-layout
+
+ci:
+	$(MAKE) --output-sync=target -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) $(CI_FUNCTION)
+
+ci-layout:
+	$(MAKE) gds
+	$(MAKE) --output-sync=target -j5 $(CI_LAYOUT)
 
 # sign-off checks of the routed layout that CI can afford; drc, lvs, rtl, gatesim, power and ir run in the whole run
 LAYOUT_CHECKS := structure,crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
 layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+
+# The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
+# SIGNOFF_FLAGS takes --record or --release.
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-route equiv equiv-selftest scan-sim scan-sim-selftest \
+	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest mutant-tests
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_DIR)/$(DESIGN).gds
+	$(MAKE) -k --output-sync=target -j2 signoff-whole own-checks
+
+signoff-whole:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
 
 # layout pictures for the documents, placed and routed
 picture: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/final.def
@@ -154,10 +190,10 @@ CHECK_THREADS := 4
 .PHONY: scan-sim scan-sim-selftest four-state four-state-selftest equiv equiv-selftest
 
 scan-sim: $(CHECK_NETLIST)
-	python3 scripts/scan_shift_sim.py $(CHECK_NETLIST) --out $(CHECK_DIR)/scan_shift --jobs $(CHECK_THREADS)
+	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" $(CHECK_NETLIST) --out $(CHECK_DIR)/scan_shift --jobs $(CHECK_THREADS)
 
 scan-sim-selftest: $(CHECK_NETLIST)
-	python3 scripts/scan_shift_sim.py --selftest $(CHECK_NETLIST) --out $(CHECK_DIR)/scan_shift_selftest --jobs $(CHECK_THREADS)
+	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" --selftest $(CHECK_NETLIST) --out $(CHECK_DIR)/scan_shift_selftest --jobs $(CHECK_THREADS)
 
 four-state: $(CHECK_NETLIST)
 	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIM)" --out $(CHECK_DIR)/four_state/rtl
@@ -171,3 +207,80 @@ equiv: $(CHECK_NETLIST)
 
 equiv-selftest: $(CHECK_NETLIST)
 	$(EQUIVALENCE) --selftest $(CHECK_NETLIST) --out $(CHECK_DIR)/equiv_selftest --threads $(CHECK_THREADS)
+
+# unit tests and proofs of the mutants that the bench can't see, each on the RTL and on its patched copy
+.PHONY: mutant-tests
+
+mutant-tests:
+	python3 scripts/mutant_tests.py --out $(CHECK_DIR)/mutant_tests
+
+# views of the signed-off layout for a top: abstract, timing models, wires, netlist and constraints, each read back
+VIEWS_DIR ?= build/views
+VIEWS_THREADS := 2
+VIEW_CORNERS := slow typ fast
+VIEWS_SCRIPTS := scripts/views_common.tcl scripts/views_abstract.tcl scripts/views_parasitics.tcl scripts/views_sdc.tcl \
+	scripts/views_timing.tcl scripts/compare_views.tcl scripts/check_view_gds.py
+
+.PHONY: views views-selftest
+
+define run_view
+	THREADS=$(VIEWS_THREADS) VIEWS_DEF=$(FLOW_DIR)/final.def VIEWS_SPEF_PREFIX=$(VIEWS_DIR)/$(DESIGN) $(2) $(3) \
+		> $(VIEWS_DIR)/logs/$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1)
+endef
+
+define compare_view
+	VIEWS_CORNER=$(1) VIEWS_LEF=$(or $(4),$(VIEWS_DIR)/$(DESIGN).lef) VIEWS_LIBERTY=$(2) VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_func_$(1).tsv \
+	VIEWS_WORK=$(dir $(3))work VIEWS_REPORT=$(3)
+endef
+
+# the two modes' SDC sessions run side by side on one thread each
+views: $(VIEWS_SCRIPTS)
+	for file in final.def final.v $(DESIGN).gds; do \
+		test -s $(FLOW_DIR)/$$file || { echo "views: $(FLOW_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	cp $(FLOW_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	$(call run_view,abstract,VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef,$(ROUTER) scripts/views_abstract.tcl)
+	$(call run_view,parasitics,,$(TIMER) scripts/views_parasitics.tcl)
+	pids=""; for mode in $(MODES); do \
+		( $(call run_view,sdc_$$mode,THREADS=1 VIEWS_MODE=$$mode VIEWS_MODE_SDC=constraints/$$mode.sdc \
+			VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc,$(TIMER) scripts/views_sdc.tcl) ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	for corner in $(VIEW_CORNERS); do \
+		$(call run_view,timing_$$corner,VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+			VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc VIEWS_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+			VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_func_$$corner.tsv,$(TIMER) scripts/views_timing.tcl) || exit 1; \
+	done
+	$(call run_view,timing_scan_shift,VIEWS_CORNER=typ VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+		VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_scan_shift.sdc VIEWS_LIBERTY=none \
+		VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_scan_shift_typ.tsv,$(TIMER) scripts/views_timing.tcl)
+	$(PYTHON) scripts/check_view_gds.py --gds $(VIEWS_DIR)/$(DESIGN).gds --lef $(VIEWS_DIR)/$(DESIGN).lef --top $(DESIGN)
+	for corner in $(VIEW_CORNERS); do \
+		$(call run_view,compare_$$corner,$(call compare_view,$$corner,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib,$(VIEWS_DIR)/compare_$$corner.txt),$(TIMER) scripts/compare_views.tcl) || exit 1; \
+		tail -1 $(VIEWS_DIR)/compare_$$corner.txt; \
+	done
+	grep -h "WNS" $(VIEWS_DIR)/logs/sdc_*.log $(VIEWS_DIR)/logs/timing_*.log
+	ls -l $(VIEWS_DIR)
+
+# An empty Liberty, one whose cell has lost its setup arcs, and a LEF with TopMetal1 blocked must each fail the
+# read-back.
+define expect_compare_failure
+	if $(call compare_view,typ,$(2),$(VIEWS_DIR)/selftest/compare_$(1).txt,$(3)) $(TIMER) scripts/compare_views.tcl \
+		> $(VIEWS_DIR)/selftest/$(1).log 2>&1; then echo "compare_views passed the $(1) case"; exit 1; fi
+	grep -m1 "compare_views:" $(VIEWS_DIR)/selftest/$(1).log
+endef
+
+views-selftest:
+	mkdir -p $(VIEWS_DIR)/selftest
+	: > $(VIEWS_DIR)/selftest/empty.lib
+	awk '/^ *timing\(\) \{/ { group = $$0; depth = 1; \
+		while (depth > 0 && (getline line) > 0) { group = group "\n" line; depth += gsub(/\{/, "{", line) - gsub(/\}/, "}", line) } \
+		if (group !~ /setup_rising/) print group; next } { print }' \
+		$(VIEWS_DIR)/$(DESIGN)_typ.lib > $(VIEWS_DIR)/selftest/no_setup.lib
+	sed 's/^  OBS$$/&\n    LAYER TopMetal1 ;\n     RECT  0 0 10 10 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_DIR)/selftest/blocked.lef
+	$(call expect_compare_failure,empty,$(VIEWS_DIR)/selftest/empty.lib)
+	$(call expect_compare_failure,no_setup,$(VIEWS_DIR)/selftest/no_setup.lib)
+	$(call expect_compare_failure,blocked,$(VIEWS_DIR)/$(DESIGN)_typ.lib,$(VIEWS_DIR)/selftest/blocked.lef)

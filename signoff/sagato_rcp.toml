@@ -96,3 +96,8 @@ reason = "every AXI4-Lite response is OKAY"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "only aligned word accesses are defined, so the byte offset is not decoded"
+
+# The kit's extra rules run on one core and took 2.5 hours of the whole run at this size. A release over
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

@@ -1,0 +1,265 @@
+# Run as the Makefile's views target does, with the VIEWS_ variables below in the environment. The block's LEF
+# and one corner's Liberty are linked under a top that only wires its ports out, and timed with the block's SDC.
+source flow/settings.tcl
+set_thread_count 1
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "compare_views: $name is not set"
+    }
+    return $::env($name)
+}
+set corner [setting VIEWS_CORNER]
+set block_lef [setting VIEWS_LEF]
+set liberty [setting VIEWS_LIBERTY]
+set netlist [setting VIEWS_NETLIST]
+set view_sdc [setting VIEWS_SDC]
+set port_timing [setting VIEWS_PORT_TIMING]
+set work_dir [setting VIEWS_WORK]
+set report_file [setting VIEWS_REPORT]
+foreach file [list $block_lef $liberty $netlist $view_sdc $port_timing] {
+    if {![file exists $file] || [file size $file] == 0} {
+        error "compare_views: $file is missing or empty"
+    }
+}
+file mkdir $work_dir
+
+proc lines_of {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return [split [string trimright $text \n] \n]
+}
+
+# the flat block's slacks and reference arrivals
+set flat {}
+set references {}
+foreach line [lines_of $port_timing] {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        reference { dict set references [lindex $fields 1] [lrange $fields 2 3] }
+        port { dict set flat [lindex $fields 1] [lrange $fields 2 4] }
+    }
+}
+if {![dict size $flat] || ![dict size $references]} {
+    error "compare_views: $port_timing holds no ports or no reference registers"
+}
+
+# views
+utl::teeStringBegin
+read_lef $tech_lef
+read_lef $block_lef
+read_liberty $liberty
+set messages [utl::teeStringEnd]
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL" || [llength [$master getMTerms]] == 0} {
+    error "compare_views: $block_lef has no $design with pins"
+}
+
+# supply pins on TopMetal1 only, signal pins on the outline, blockages on Metal1 to Metal5 only
+set width [$master getWidth]
+set height [$master getHeight]
+set lef_faults {}
+foreach mterm [$master getMTerms] {
+    set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+    set shapes 0
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            incr shapes
+            set layer [[$box getTechLayer] getName]
+            if {$supply && $layer ne "TopMetal1"} {
+                lappend lef_faults "supply pin [$mterm getName] on $layer"
+            }
+            if {!$supply && [$box xMin] > 0 && [$box yMin] > 0 && [$box xMax] < $width && [$box yMax] < $height} {
+                lappend lef_faults "pin [$mterm getName] off the outline"
+            }
+        }
+    }
+    if {!$shapes} {
+        lappend lef_faults "pin [$mterm getName] without shapes"
+    }
+}
+set blocked [lsort -unique [lmap box [$master getObstructions] { [$box getTechLayer] getName }]]
+if {$blocked ne [lsort {Metal1 Metal2 Metal3 Metal4 Metal5}]} {
+    lappend lef_faults "blockages on $blocked"
+}
+if {[llength $lef_faults]} {
+    error "compare_views: $block_lef: [join [lrange $lef_faults 0 4] {; }]"
+}
+set supply_pins [llength [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] in {POWER GROUND} ? 1 : [continue]} }]]
+puts "[file tail $block_lef]: [llength [$master getMTerms]] pins, $supply_pins of them supply pins on TopMetal1, blockages on $blocked"
+if {[get_lib_cells -quiet */$design] eq ""} {
+    error "compare_views: $liberty has no cell $design"
+}
+
+# a top with the block's own port declarations
+set declarations {}
+set in_module 0
+foreach line [lines_of $netlist] {
+    if {[regexp "^module $design\\y" $line]} {
+        set in_module 1
+    } elseif {$in_module && [regexp {^\s*(input|output|inout)\s+(\[[^\]]+\]\s+)?([^\s;]+)\s*;} $line -> direction range name]} {
+        lappend declarations [list $direction [string trim $range] $name]
+    } elseif {$in_module && [regexp {^\s*(wire|assign|sg13g2|RM_|endmodule)} $line]} {
+        break
+    }
+}
+if {![llength $declarations]} {
+    error "compare_views: no ports of $design in $netlist"
+}
+set top_file $work_dir/top_$corner.v
+set channel [open $top_file w]
+puts $channel "module views_top ([join [lmap entry $declarations { lindex $entry 2 }] {, }]);"
+foreach entry $declarations {
+    lassign $entry direction range name
+    puts $channel "  $direction $range $name;"
+}
+puts $channel "  $design u_block ([join [lmap entry $declarations { set name [lindex $entry 2]; string cat . $name ( $name ) }] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+utl::teeStringBegin
+read_verilog $top_file
+link_design views_top
+append messages [utl::teeStringEnd]
+foreach port [dict keys $flat] {
+    if {[get_pins -quiet u_block/$port] eq ""} {
+        error "compare_views: port $port of the netlist is not a pin of the linked view"
+    }
+}
+
+# The block's SDC for the top: virtual clocks in place of the reference registers and no board driver, as for the
+# model. The timer takes a reference register's late arrival in setup checks and its early one in hold checks,
+# at launch and capture alike, so outputs get a second virtual clock with early and late latency swapped. The
+# derates stay, because the model's arcs are written without them.
+set top_lines {}
+set uncertainty {}
+set clock_lines {}
+set outside {}
+foreach line [lines_of $view_sdc] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} continue
+    if {[regexp {^\s*set\s+(\S+)\s+\[list -clock (\S+) -reference_pin \[get_pins \{[^\}]*\}\]\]} $line -> variable clock]} {
+        if {![dict exists $clock_lines $clock]} {
+            error "compare_views: no create_clock for $clock ahead of its reference"
+        }
+        lassign [dict get $references $clock] early late
+        foreach {suffix launch capture} [list _outside $early $late _capture $late $early] {
+            regsub -- {-name\s+\S+} [dict get $clock_lines $clock] "-name $clock$suffix" virtual
+            lappend top_lines $virtual
+            lappend top_lines "set_clock_uncertainty -setup [dict get $uncertainty setup] \[get_clocks $clock$suffix\]"
+            lappend top_lines "set_clock_uncertainty -hold [dict get $uncertainty hold] \[get_clocks $clock$suffix\]"
+            lappend top_lines "set_clock_latency -source -early $launch \[get_clocks $clock$suffix\]"
+            lappend top_lines "set_clock_latency -source -late $capture \[get_clocks $clock$suffix\]"
+        }
+        lappend top_lines "set $variable \[list -clock ${clock}_outside\]"
+        lappend top_lines "set ${variable}_capture \[list -clock ${clock}_capture\]"
+        lappend outside $variable
+        continue
+    }
+    if {[regexp {^\s*set_output_delay\s} $line]} {
+        foreach variable $outside {
+            regsub -all "\\\$$variable\\y" $line "\$${variable}_capture" line
+        }
+    }
+    if {[regexp {^\s*create_clock\s.*-name\s+(\S+)} $line -> clock]} {
+        regsub -- {-name\s+\S+} $line "-name ${clock}_outside" virtual
+        regsub {\s+\[get_ports [^\]]*\]\s*$} $virtual {} virtual
+        dict set clock_lines $clock $virtual
+    }
+    if {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+(\S+)} $line -> side value]} {
+        dict set uncertainty $side $value
+    }
+    lappend top_lines $line
+}
+set top_sdc $work_dir/top_$corner.sdc
+set channel [open $top_sdc w]
+puts $channel [join $top_lines \n]
+close $channel
+utl::teeStringBegin
+read_sdc $top_sdc
+append messages [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR)[^\n]*} $messages found]} {
+    error "compare_views: reading the views gave: $found"
+}
+
+# port by port, against the flat block
+proc slack {value} {
+    if {![string is double -strict $value] || abs($value) > 1e20} { return - }
+    format %.4f $value
+}
+set groups {rx_* trig_* afc_* m_axis_* s_axil_* scan_in* scan_out*}
+set bounded {}
+foreach line [lines_of $view_sdc] {
+    if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency.*-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
+        lappend bounded {*}$names
+    }
+}
+set rows {}
+set faults {}
+dict for {port entry} $flat {
+    lassign $entry direction flat_setup flat_hold
+    set pin [get_pins u_block/$port]
+    set model_setup [slack [get_property $pin slack_max]]
+    set model_hold [slack [get_property $pin slack_min]]
+    foreach {side flat_value model_value} [list setup $flat_setup $model_setup hold $flat_hold $model_hold] {
+        if {($flat_value eq "-") != ($model_value eq "-")} {
+            lappend faults "$port $side: flat $flat_value, model $model_value"
+            continue
+        }
+        if {$flat_value eq "-"} continue
+        set group [expr {$port in $bounded ? "max_delay" : "other"}]
+        foreach pattern [expr {$port in $bounded ? {} : $groups}] {
+            if {[string match $pattern $port]} {
+                set group $pattern
+                break
+            }
+        }
+        dict lappend rows [list $group $direction $side] [list $port $flat_value $model_value]
+    }
+}
+
+set report {}
+lappend report "Liberty against the flat block, $corner corner"
+lappend report ""
+lappend report "Block: [file tail $netlist] with [file tail [lindex [regexp -inline {\S+\.spef} [lindex [lines_of $port_timing] 0]] 0]] and [file tail $view_sdc] (no driving cell)."
+lappend report "Model: [file tail $liberty] and [file tail $block_lef], linked under a top of wires only."
+lappend report "Slack in ns; difference = model - flat, worst port of the group first, then the largest difference."
+lappend report ""
+lappend report [format "%-10s %-6s %-5s %5s %9s %9s %8s %8s  %s" group dir check ports flat model diff max|d| port]
+set worst_difference 0.0
+foreach key [lsort [dict keys $rows]] {
+    lassign $key group direction side
+    set entries [dict get $rows $key]
+    set flat_worst [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+    set model_worst [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
+    set largest 0.0
+    set largest_port ""
+    foreach entry $entries {
+        lassign $entry port flat_value model_value
+        set difference [expr {abs($model_value - $flat_value)}]
+        if {$difference >= $largest} {
+            set largest $difference
+            set largest_port $port
+        }
+    }
+    if {$group ne "max_delay"} {
+        set worst_difference [expr {max($worst_difference, $largest)}]
+    }
+    lappend report [format "%-10s %-6s %-5s %5d %9.4f %9.4f %8.4f %8.4f  %s" $group $direction $side [llength $entries] \
+        $flat_worst $model_worst [expr {$model_worst - $flat_worst}] $largest $largest_port]
+}
+lappend report ""
+if {[llength $bounded]} {
+    lappend report "max_delay: [join $bounded {, }] keep a set_max_delay -ignore_clock_latency, which can't take the clock latency out of the model's arcs."
+}
+lappend report [format "largest difference at any other port: %.4f ns" $worst_difference]
+foreach fault $faults {
+    lappend report "FAIL timed on one side only: $fault"
+}
+set channel [open $report_file w]
+puts $channel [join $report \n]
+close $channel
+puts [join $report \n]
+if {[llength $faults]} {
+    error "compare_views: [llength $faults] ports are timed on one side only"
+}
