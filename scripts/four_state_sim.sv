@@ -265,6 +265,7 @@ module four_state_sim;
     register_read(12'h000);
     register_write(12'h014, 32'd10);
     register_write(12'h018, 32'd3);
+    register_write(12'h028, 32'd1);
     register_write(12'h100, 32'h0000_003f);
     register_read(12'h018);
     repeat (IDLE_CYCLES / 2) @(posedge clk);
