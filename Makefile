@@ -20,7 +20,7 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 MODES := func scan_shift
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-selftest check-clocks \
-	check-clocks-selftest check-topmetal2 clean
+	check-clocks-selftest check-lane-paths check-lane-paths-selftest check-topmetal2 clean
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -72,14 +72,24 @@ $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/gds.log
 
+# timing checks of the project's own run side by side in CI, on two threads each
+TIMER_THREADS := 2
+
 # clock tree at every corner, one session a mode, on wires extracted once from the final DEF
 define check_clocks
-	CLOCK_CHECK_DEF=$(FLOW_DIR)/final.def CLOCK_CHECK_MODE=$(1) CLOCK_CHECK_SDC=constraints/$(1).sdc \
+	THREADS=$(TIMER_THREADS) CLOCK_CHECK_DEF=$(FLOW_DIR)/final.def CLOCK_CHECK_MODE=$(1) CLOCK_CHECK_SDC=constraints/$(1).sdc \
 	CLOCK_CHECK_SPEF=$(FLOW_DIR)/final_check.spef CLOCK_CHECK_REPORT=$(FLOW_DIR)/reports/clock_tree_$(1)$(2).rpt $(3) \
 	$(TIMER) scripts/check_clock_tree.tcl > $(FLOW_DIR)/logs/check_clock_tree_$(1)$(2).log 2>&1
 endef
 
-check-clocks: $(FLOW_DIR)/final.def scripts/check_clock_tree.tcl
+# wires extracted once from the final DEF, for the clock tree and lane path checks side by side
+$(FLOW_DIR)/final_check.spef: $(FLOW_DIR)/final.def scripts/extract_check_spef.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	CHECK_DEF=$< CHECK_SPEF=$@.tmp $(TIMER) scripts/extract_check_spef.tcl > $(FLOW_DIR)/logs/final_check_spef.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/logs/final_check_spef.log; exit 1)
+	mv $@.tmp $@
+
+check-clocks: $(FLOW_DIR)/final_check.spef scripts/check_clock_tree.tcl
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	status=0; for mode in $(MODES); do \
 		$(call check_clocks,$$mode) || status=1; \
@@ -88,7 +98,7 @@ check-clocks: $(FLOW_DIR)/final.def scripts/check_clock_tree.tcl
 
 # A clock-pin limit of 20 ps at the typical corner, and an SDC clock path limit of 30 ps, which the tree
 # can't meet, must each fail the check.
-check-clocks-selftest: $(FLOW_DIR)/final.def scripts/check_clock_tree.tcl
+check-clocks-selftest: $(FLOW_DIR)/final_check.spef scripts/check_clock_tree.tcl
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	printf 'set_max_transition -clock_path 0.030 [all_clocks]\n' > $(FLOW_DIR)/reports/tight_clock_path.sdc
 	if $(call check_clocks,func,_tight_pin,CLOCK_CHECK_SLEW_PS=20); then \
@@ -96,6 +106,30 @@ check-clocks-selftest: $(FLOW_DIR)/final.def scripts/check_clock_tree.tcl
 	if $(call check_clocks,func,_tight_sdc,CLOCK_CHECK_EXTRA_SDC=$(FLOW_DIR)/reports/tight_clock_path.sdc); then \
 		echo "check_clock_tree passed an SDC limit that the tree breaks"; exit 1; fi
 	grep -c "^FAIL" $(FLOW_DIR)/reports/clock_tree_func_tight_pin.rpt $(FLOW_DIR)/reports/clock_tree_func_tight_sdc.rpt
+
+# lane enable and NCO word paths at both corners, on the wires extracted for the clock tree check
+define check_lane_paths
+	THREADS=$(TIMER_THREADS) LANE_CHECK_DEF=$(FLOW_DIR)/final.def LANE_CHECK_SDC=constraints/func.sdc \
+	LANE_CHECK_SPEF=$(FLOW_DIR)/final_check.spef LANE_CHECK_REPORT=$(FLOW_DIR)/reports/lane_paths$(1).rpt $(2) \
+	$(TIMER) scripts/check_lane_paths.tcl > $(FLOW_DIR)/logs/check_lane_paths$(1).log 2>&1
+endef
+
+check-lane-paths: $(FLOW_DIR)/final_check.spef scripts/check_lane_paths.tcl
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(call check_lane_paths) || (grep "^FAIL" $(FLOW_DIR)/reports/lane_paths.rpt; tail -3 $(FLOW_DIR)/logs/check_lane_paths.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/check_lane_paths.log
+
+# A multicycle path through the register that validates the staged words, and a word register pattern that
+# matches nothing, must each fail the check.
+check-lane-paths-selftest: $(FLOW_DIR)/final_check.spef scripts/check_lane_paths.tcl
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	printf 'set_multicycle_path 2 -setup -through [get_pins {u_fit.staged_valid*/Q}]\n' > $(FLOW_DIR)/reports/advance_multicycle.sdc
+	if $(call check_lane_paths,_multicycle,LANE_CHECK_EXTRA_SDC=$(FLOW_DIR)/reports/advance_multicycle.sdc); then \
+		echo "check_lane_paths passed a multicycle path on the lane advance"; exit 1; fi
+	if $(call check_lane_paths,_no_match,LANE_CHECK_WORDS='u_fit.staged_theta* u_fit.no_such_word*'); then \
+		echo "check_lane_paths passed a pattern that matches nothing"; exit 1; fi
+	grep "^FAIL group advance: exception set_multicycle_path" $(FLOW_DIR)/reports/lane_paths_multicycle.rpt
+	grep "^FAIL word register pattern u_fit.no_such_word\* matches nothing" $(FLOW_DIR)/reports/lane_paths_no_match.rpt
 
 check-topmetal2: $(FLOW_DIR)/$(DESIGN).gds scripts/check_topmetal2.py
 	$(PYTHON) scripts/check_topmetal2.py --selftest
@@ -138,7 +172,8 @@ check-route: $(FLOW_DIR)/final.def
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
 CI_FUNCTION := test-model function four-state-selftest mutant-tests
 CI_LAYOUT := check-floorplan check-floorplan-selftest early check-route layout-signoff equiv equiv-selftest \
-	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest
+	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
+	check-lane-paths-selftest
 
 .PHONY: ci-function ci-layout
 
@@ -161,7 +196,8 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 # The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
 # SIGNOFF_FLAGS takes --record or --release.
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route equiv equiv-selftest scan-sim scan-sim-selftest \
-	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest mutant-tests
+	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
+	check-lane-paths-selftest mutant-tests
 SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_DIR)/$(DESIGN).gds
