@@ -20,7 +20,8 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 MODES := func scan_shift
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-selftest check-clocks \
-	check-clocks-selftest check-lane-paths check-lane-paths-selftest check-topmetal2 clean
+	check-clocks-selftest check-lane-paths check-lane-paths-selftest check-unrouted check-unrouted-selftest \
+	check-topmetal2 clean
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -131,6 +132,20 @@ check-lane-paths-selftest: $(FLOW_DIR)/final_check.spef scripts/check_lane_paths
 	grep "^FAIL group advance: exception set_multicycle_path" $(FLOW_DIR)/reports/lane_paths_multicycle.rpt
 	grep "^FAIL word register pattern u_fit.no_such_word\* matches nothing" $(FLOW_DIR)/reports/lane_paths_no_match.rpt
 
+# Every signal net of the final layout has wires; the self-test takes the wires of one net away.
+check-unrouted: $(FLOW_DIR)/final.def scripts/check_unrouted.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	THREADS=$(TIMER_THREADS) UNROUTED_DEF=$< $(TIMER) scripts/check_unrouted.tcl > $(FLOW_DIR)/logs/check_unrouted.log 2>&1 \
+		|| (tail -5 $(FLOW_DIR)/logs/check_unrouted.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/check_unrouted.log
+
+check-unrouted-selftest: $(FLOW_DIR)/final.def scripts/check_unrouted.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	if THREADS=$(TIMER_THREADS) UNROUTED_DEF=$< UNROUTED_BREAK=1 $(TIMER) scripts/check_unrouted.tcl \
+		> $(FLOW_DIR)/logs/check_unrouted_selftest.log 2>&1; then \
+		echo "check_unrouted passed a net without wires"; exit 1; fi
+	grep "^check_unrouted: FAIL, 1 of" $(FLOW_DIR)/logs/check_unrouted_selftest.log
+
 check-topmetal2: $(FLOW_DIR)/$(DESIGN).gds scripts/check_topmetal2.py
 	$(PYTHON) scripts/check_topmetal2.py --selftest
 	$(PYTHON) scripts/check_topmetal2.py --top $(DESIGN) $<
@@ -171,7 +186,8 @@ check-route: $(FLOW_DIR)/final.def
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
 CI_FUNCTION := test-model function four-state-selftest mutant-tests
-CI_LAYOUT := check-floorplan check-floorplan-selftest early check-route layout-signoff equiv equiv-selftest \
+CI_LAYOUT := check-floorplan check-floorplan-selftest early check-route check-unrouted check-unrouted-selftest \
+	layout-signoff equiv equiv-selftest \
 	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
 	check-lane-paths-selftest
 
@@ -187,8 +203,9 @@ ci-layout:
 	$(MAKE) gds
 	$(MAKE) --output-sync=target -j5 $(CI_LAYOUT)
 
-# sign-off checks of the routed layout that CI can afford; drc, lvs, rtl, gatesim, power and ir run in the whole run
-LAYOUT_CHECKS := structure,crossings,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+# Sign-off checks of the routed layout that CI can afford. drc, lvs, routing, rtl, gatesim, power and ir run in
+# the whole run only; in CI the router's DRC count and check-unrouted stand in for routing.
+LAYOUT_CHECKS := structure,crossings,placement,macros,grid,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
 layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout
