@@ -789,8 +789,9 @@ Physical plan
 Size
 ~~~~
 
-At ``TRIPS`` = 2 the block synthesizes to about 126,000 cells with 13,600
-registers and holds nine SRAMs. That is 20% above the first estimate of
+At ``TRIPS`` = 2 the block synthesizes to about 129,000 cells with 13,800
+registers and holds nine SRAMs (128,735 and 13,843 with the commit register
+and block set, against 126,140 and 13,600 at the freeze). That is 20% above the first estimate of
 105,000, because the moment estimator's two pipelined CORDICs and the fitter's
 captured burst with its mixers are larger than estimated. ``TRIPS`` = 3 does
 not fit the 7 mm2 ceiling, and ``TRIPS`` = 2 is nearer the estimate than
@@ -842,7 +843,9 @@ is 2860 x 1910 um (5.463 mm2), and its core on the site and row grid is
    * - Core
      - (40.32, 41.58) to (2820.00, 1867.32) um, 5.075 mm2
    * - Routed utilization
-     - 65.9% (cells 2.090 mm2, SRAMs 1.256 mm2), ``runs/outline_66.rst``
+     - 65.9% (cells 2.090 mm2, SRAMs 1.256 mm2), ``runs/outline_66.rst``;
+       66.4% (3.372 mm2 in all) with the commit register and block set,
+       ``runs/signoff_3.rst``
 
 Floorplan
 ~~~~~~~~~

@@ -99,3 +99,30 @@ Each run has its record beside this file.
      - 0
      - 0
      - 2.090
+   * - `lane_paths_1 <lane_paths_1.rst>`_
+     - d3f7f62
+     - lane advance and NCO word paths, frozen layout
+     - +0.828 (advance, slow)
+     - 0
+     - +0.246 (NCO words, fast)
+     -
+     -
+     -
+   * - `signoff_3 <signoff_3.rst>`_
+     - f556ce4
+     - make signoff from a clean clone, SIGNOFF PASS
+     - +0.375 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 2.128
+   * - `views_1 <views_1.rst>`_
+     - f556ce4
+     - hand-off views of ``signoff_3``, read back
+     - +0.375 (view SDC)
+     - 0
+     - +0.060 (view SDC, fast)
+     -
+     -
+     -
