@@ -1,0 +1,638 @@
+Sagato-RCP integration
+======================
+
+``sagato_rcp`` is placed on the chip as one hard block. It is a flat level on
+IHP SG13G2 that holds nine SRAMs of the kit and runs on ``clk`` at 125 MHz and
+``aclk`` at 62.5 MHz. Its signal pins lie on the west, east and south edges on
+Metal2 and Metal3, its supply pins are upright TopMetal1 straps, and TopMetal2
+above it belongs to the chip. Ports, registers and behaviour are given in the
+interface description and the specification.
+
+Layout figures come from the layout and the whole sign-off of
+``runs/signoff_3.rst`` (``make signoff`` from a clean clone of commit
+f556ce4), and the hand-off views from ``runs/views_1.rst``. Each figure names
+the run that made it and is given once in this document.
+
+
+Placement
+---------
+
+.. list-table:: Outline (final DEF of ``runs/signoff_3.rst``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - rectangle, 2860 x 1910 um (5.463 mm2), origin at its lower left corner
+   * - Core rows and cells
+     - (40.32, 41.58) to (2820.00, 1867.32) um
+   * - Supply ring
+     - Metal5 and TopMetal1, its outer edge at least 23.5 um inside the outline
+   * - Signal layers
+     - Metal1 to Metal5
+   * - Supply layers
+     - Metal1 rails, Metal5 and TopMetal1
+   * - TopMetal2
+     - no shapes of the block
+
+Orientation
+~~~~~~~~~~~
+
+The pins were placed for R0, with the receiver on the west, the record stream
+on the east, and the register port, trigger, clocks, resets and scan on the
+south. R0, MX, MY and R180 are allowed. They keep the TopMetal1 straps upright,
+so that the horizontal TopMetal2 of the chip crosses them. MY exchanges the
+west and east pin edges, and MX turns the south pins to the north. The
+rotations R90, R270, MXR90 and MYR90 are not allowed, because the straps would
+then run along TopMetal2 instead of across it, and TopMetal1 is a vertical
+layer in the technology LEF.
+
+Signal pin centres lie on multiples of 0.48 um in x (south pins, Metal2) and of
+0.42 um in y (west and east pins, Metal3), counted from the origin. These are
+the pitches of the block tracks, which start at the origin. The outline is not
+a whole number of these pitches (2860 um leaves 0.16 um, 1910 um leaves 0.26
+um), so a mirrored block needs its own offset to keep its pins on chip tracks
+of the same pitch.
+
+.. list-table:: Lower left corner of the placed block, against chip tracks on Metal2 and Metal3
+   :header-rows: 1
+
+   * - Orientation
+     - x modulo 0.48 um
+     - y modulo 0.42 um
+   * - R0
+     - 0
+     - 0
+   * - MY
+     - 0.32
+     - 0
+   * - MX
+     - 0
+     - 0.16
+   * - R180
+     - 0.32
+     - 0.16
+
+Surroundings
+~~~~~~~~~~~~
+
+The block needs no halo for its own sake. Its cells and its ring keep the
+margins of the outline table, but its signal wires run out to the pins on the
+outline and come within 1.8 um of it elsewhere (a Metal4 wire along the west
+edge in the final DEF of ``runs/signoff_3.rst``). Chip shapes outside the
+outline keep the spacing rules of the kit to it on Metal1 to Metal5. In front
+of each pin group the chip must leave free tracks on the layer of the pins,
+Metal2 below the south pins and Metal3 beside the west and east pins, so that
+each pin is reached straight. TopMetal1 within the outline belongs to the
+block. Its abstract leaves the gaps between the straps open, so the chip must
+keep its own routing off TopMetal1 over the block with a routing blockage. Fill
+is the exception (Density and fill).
+
+
+Signal pins
+-----------
+
+Each signal pin is a rectangle on the outline, 0.72 um deep. South pins are on
+Metal2 and 0.20 um wide. West and east pins are on Metal3 and 0.20 um high.
+Neighbouring pins are at least two tracks apart, 0.96 um on the south edge and
+0.84 um on the others. Positions are pin centres along the edge, in um from the
+origin, for R0. The north edge has no pins.
+
+.. list-table:: Pins by edge and layer (final DEF of ``runs/signoff_3.rst``)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``rx_sample``, ``rx_valid``, ``rx_burst``
+     - west
+     - Metal3
+     - 85
+     - y = 915.18 to 994.14
+   * - ``afc_word``, ``afc_update``
+     - west
+     - Metal3
+     - 25
+     - y = 648.06 to 696.78
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+     - east
+     - Metal3
+     - 67
+     - y = 783.30 to 838.74
+   * - ``s_axil_*``
+     - south
+     - Metal2
+     - 106
+     - x = 50.40 to 369.12
+   * - ``scan_in``
+     - south
+     - Metal2
+     - 16
+     - x = 54.24 to 68.64
+   * - ``scan_out``
+     - south
+     - Metal2
+     - 16
+     - x = 252.96 to 271.20
+   * - ``clk``
+     - south
+     - Metal2
+     - 1
+     - x = 108.96
+   * - ``aclk``
+     - south
+     - Metal2
+     - 1
+     - x = 283.68
+   * - ``trig_pulse``, ``trig_prf``
+     - south
+     - Metal2
+     - 2
+     - x = 250.08, 251.04
+   * - ``test_mode``, ``scan_en``
+     - south
+     - Metal2
+     - 2
+     - x = 252.00, 272.16
+   * - ``rst_n``, ``aresetn``
+     - south
+     - Metal2
+     - 2
+     - x = 302.88, 303.84
+
+All 146 south pins lie within the span of the ``s_axil_*`` pins, in the opening
+west of the south SRAM row, and their groups are interleaved. Together with VDD
+and VSS the block has 325 ports.
+
+Each input pin enters one cell, a buffer or a hold delay cell, except the
+byte-offset bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``, which are
+not read and connect to nothing. ``clk`` and ``aclk`` enter an
+``sg13g2_buf_16`` and ``test_mode`` an ``sg13g2_buf_8``. Each output is driven
+by an ``sg13g2_buf_1``, except ``scan_out[13]`` by an ``sg13g2_buf_2``, so a
+long chip wire, such as the wire of the stream to the formatter across the die,
+needs a chip buffer near the pin. Sign-off timed the
+ports with an ``sg13g2_buf_4`` driving each input and 10 fF on each output.
+
+
+Supplies
+--------
+
+VDD and VSS are pins on TopMetal1 only. Each net has 37 straps 2.2 um wide at a
+pitch of 75.6 um, and the two upright sides of its ring, 5.0 um wide. The
+straps of the two nets alternate every 37.8 um. Below them the straps feed the
+Metal1 rails of the rows, the horizontal sides of the ring on Metal5, and
+Metal5 straps across the SRAMs' Metal4 supply pins. None of these is a pin.
+
+.. list-table:: Supply pins (final DEF of ``runs/signoff_3.rst``)
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Width (um)
+     - Centres in x (um)
+     - Extent in y (um)
+   * - VDD
+     - 37 straps
+     - 2.2
+     - 91.72 + 75.6 n, n = 0 to 36 (last 2813.32)
+     - 25.08 to 1883.82
+   * - VDD
+     - 2 ring sides
+     - 5.0
+     - 26.32 and 2834.00
+     - 25.08 to 1883.82
+   * - VSS
+     - 37 straps
+     - 2.2
+     - 53.92 + 75.6 n, n = 0 to 36 (last 2775.52)
+     - 25.08 to 1883.82
+   * - VSS
+     - 2 ring sides
+     - 5.0
+     - 33.32 and 2827.00
+     - 32.08 to 1876.82
+
+Joining the chip grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip grid crosses the block with horizontal TopMetal2 straps of both nets
+and drops TopVia2 onto each TopMetal1 shape of the same net where they cross. A
+2.2 um strap takes one column of TopVia2 (a 0.9 um cut with 0.5 um of enclosure
+on each side) and a ring side takes two. All 39 shapes of each net must be
+joined, because sign-off took each of them as a supply. TopMetal2 over the
+block carries only chip shapes, and the kit rule TM2.bR applies to them, straps
+included. It asks for 5 um between TopMetal2 lines where one is wider than 5 um
+and they run side by side for over 50 um.
+
+IR drop
+~~~~~~~
+
+The specification's limit is a static drop of 3% of the supply on each rail.
+The drop inside the block adds to the drop of the chip up to the block pins, so
+the two together must stay within 3%. Sign-off held the block alone to the
+whole 3%, so no smaller share was set for it. It measured the block with every
+TopMetal1 pin shape held at the ideal supply over its full length, at the
+typical corner, with the power of the workload run.
+
+.. list-table:: Static IR drop (``runs/signoff_3.rst``)
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Power, workload run, typical corner, 1.2 V
+     - 88.6 mW, of which the SRAMs 9.3 mW, the clock network 19.3 mW and
+       leakage 0.03 mW
+     -
+   * - Drop in the block, ideal supplies at its 39 TopMetal1 shapes
+     - 0.086% (1.04 mV)
+     - 0.090% (1.08 mV)
+   * - Left for the chip, from its supply to the block pins
+     - 2.91%
+     - 2.91%
+
+The ideal supply along each strap is the main assumption of the block. At the
+power above, VDD carries about 74 mA (88.6 mW at 1.2 V), or about 2.0 mA for
+each of its 37 straps. A strap is 1858.7 um long and has 17.7 ohm at 0.021 ohm
+per square. Fed at its two ends only, with its current spread evenly, a strap
+would drop ``I * R / 8``, about 4.4 mV (0.37%), at its middle. TopMetal2
+crossings every p um reduce this by the square of p over the strap length, to
+about 0.05 mV at p = 200 um. These are averages, and the drop near a busy
+region is higher.
+
+
+Clocks
+------
+
+``aclk`` is ``clk`` divided by two outside the block, and the rising edges of
+the two are aligned at the block ports. Both clocks are defined on their ports
+in one time base, so every path between them is timed as synchronous and none
+carries a false path. The timing of the block takes the two edges as aligned at
+the ports, within the clock uncertainty of its constraints (240 ps for setup,
+50 ps for hold). That uncertainty is the margin set aside for jitter and for
+skew between the ``clk`` and ``aclk`` pins, so the chip brings the two pins'
+rising edges together.
+
+Each clock runs from its pin in the south-west opening as a trunk of buffers to
+the die centre, where its tree is built. The ``aclk`` trunk is padded so that
+its registers are clocked close to those of ``clk``. Both modes use the same
+tree.
+
+.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of ``runs/signoff_3.rst``)
+   :header-rows: 1
+
+   * - Registers
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.20 V, 25 C
+     - Fast, 1.32 V, -40 C
+   * - All on ``clk``
+     - 2.247 to 2.463, mean 2.364
+     - 1.473 to 1.618, mean 1.541
+     - 1.032 to 1.137, mean 1.072
+   * - All on ``aclk``
+     - 2.367 to 2.439, mean 2.387
+     - 1.533 to 1.574, mean 1.544
+     - 1.071 to 1.106, mean 1.083
+   * - ``rx_*`` ports
+     - 2.330 to 2.426
+     - 1.510 to 1.574
+     - 1.044 to 1.091
+   * - ``trig_*`` ports
+     - 2.335 to 2.371
+     - 1.514 to 1.540
+     - 1.047 to 1.064
+   * - ``afc_*`` ports
+     - 2.330 to 2.412
+     - 1.509 to 1.568
+     - 1.042 to 1.086
+   * - ``m_axis_*`` ports
+     - 2.389 to 2.439
+     - 1.544 to 1.574
+     - 1.078 to 1.106
+   * - ``s_axil_*`` ports
+     - 2.367 to 2.387
+     - 1.533 to 1.549
+     - 1.071 to 1.094
+   * - ``scan_in``, ``scan_out`` ports
+     - 2.308 to 2.422
+     - 1.503 to 1.577
+     - 1.045 to 1.098
+
+The check extracts the wires once with the nominal rules of the kit and uses no
+derates. Sign-off timing adds 5% derates and the corners' RC, so its arrivals
+differ from these by a few percent.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget counts from the mean clock arrival at the block registers
+behind the ports, at each corner. The chip register at the other end of a port
+path is taken as clocked at that same moment. A budget is the chip share of the
+path. It holds the clock-to-output or setup time of the chip register, its
+wire, and any clock skew between its register and the block port registers. The
+block share is the period less the budget and the setup uncertainty, and it
+already covers the spread of the block port registers about their mean, which
+at the slow corner is 73 ps on ``clk`` and 58 ps on ``aclk``
+(``runs/signoff_3.rst``).
+
+.. list-table:: Budgets of the constraints, ``func`` mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Dir
+     - Chip share, max (ns)
+     - Min (ns)
+     - Block share (ns)
+   * - ``rx_valid``, ``rx_sample``, ``rx_burst``, ``trig_pulse``, ``trig_prf``
+     - ``clk``
+     - in
+     - 3.2
+     - 0
+     - 4.56
+   * - ``afc_word``, ``afc_update``
+     - ``clk``
+     - out
+     - 3.2
+     - 0
+     - 4.56
+   * - ``m_axis_tready``
+     - ``aclk``
+     - in
+     - 4.0
+     - 0
+     - 11.76
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - ``aclk``
+     - out
+     - 4.0
+     - 0
+     - 11.76
+   * - ``s_axil_*`` inputs
+     - ``aclk``
+     - in
+     - 7.2
+     - 0
+     - 8.56
+   * - ``s_axil_*`` outputs
+     - ``aclk``
+     - out
+     - 7.2
+     - 0
+     - 8.56
+   * - ``scan_in``
+     - ``clk``
+     - in
+     - 4.0
+     - 0
+     - 3.76
+   * - ``scan_out``
+     - ``clk``
+     - out
+     - 4.0
+     - 0
+     - 3.76
+
+A minimum of 0 means that data at an input pin changes no earlier than the
+clock edge at the block port registers, and that an output changes no earlier
+than that edge. The chip covers the hold time of its own registers. The same
+budgets hold in ``scan_shift``, at the shift period (Scan). ``rst_n`` and
+``aresetn`` are bounded at one period of their clock from the pin, ignoring
+clock latency, with no hold check. ``scan_en`` and ``test_mode`` are constant
+in each mode.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+is asserted asynchronously at its pin and released through a two-stage
+synchronizer in its own domain. Both clocks must run while a reset is held,
+because the synchronous part of each reset and the FIFO pointers act on clock
+edges. The two resets may be asserted alone or together. The table takes its
+figures from the specification, Clocks and resets, and from the interface
+description, Registers.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone
+     - First access after release
+   * - ``rst_n``
+     - 8 ``clk`` cycles (64 ns)
+     - The input is ignored and no new record enters the FIFO. All ``clk``
+       state returns to its reset value, counters and status included. The FIFO
+       is emptied of whole records, and a record whose first beat is on the
+       stream is finished. The configuration registers and the committed set
+       are kept.
+     - The first input word is accepted at the third ``clk`` edge after
+       ``rst_n`` rises, at the earliest. The input has no backpressure, so
+       words offered before then are lost.
+   * - ``aresetn``
+     - 8 ``aclk`` cycles (128 ns)
+     - The AXI4-Lite port accepts nothing and ``m_axis_tvalid`` is low. The
+       configuration registers and the committed set return to their defaults.
+       The FIFO is emptied of whole records, and a record in progress on the
+       stream is cut.
+     - The first AXI4-Lite transfer is taken at the fourth ``aclk`` edge after
+       ``aresetn`` rises.
+
+In ``scan_shift`` the synchronizers are bypassed by ``test_mode``, so both
+resets act directly on the flip-flops and are held high while shifting.
+
+
+Scan
+----
+
+Every flip-flop, 13,843 in all, is on one of 16 scan chains, each within one
+clock domain. The chains were stitched by location after global placement, so
+their order follows the layout and is given only by the netlist. No chain ends
+on the first stage of a synchronizer.
+
+.. list-table:: Chains (``make scan-sim``, final netlist of ``runs/signoff_3.rst``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+     - Ports
+   * - 0 to 14
+     - ``clk``
+     - 893 in chains 0 to 13, 892 in chain 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
+     - ``aclk``
+     - 449
+     - ``scan_in[15]``, ``scan_out[15]``
+
+For shifting, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``aresetn``
+are high, and ``clk`` and ``aclk`` run in phase at 40 ns (25 MHz). A full load
+takes as many shifts as the longest chain has flip-flops. ``scan_en`` selects
+the scan input of every flip-flop and opens every clock gate. In ``func``,
+``scan_en`` and ``test_mode`` are 0. Sign-off timed ``scan_shift`` at all three
+corners, with a setup WNS of +27.579 ns at the slow corner
+(``runs/signoff_3.rst``). The scan shift check (``make scan-sim``) shifts a
+pattern through all 16 chains of the final netlist and finds it whole at each
+``scan_out`` (``runs/signoff_3.rst``).
+
+A capture cycle (``scan_en`` = 0, ``test_mode`` = 1) has no mode of its own in
+the constraints and was not signed off. The block comes with no test patterns,
+and its fault coverage was not measured.
+
+
+Density and fill
+----------------
+
+The GDS holds no metal fill, and the rows are filled with filler cells of the
+kit only. Sign-off DRC ran the main deck of the kit (590 rules) without the
+density rules and without the extra rules of the kit, which the sign-off
+configuration leaves out as a release of over 10,000 cells does
+(``runs/signoff_3.rst``). Density over the block is therefore left to chip fill
+on every layer. The density rules of the kit are global for every metal, and
+also apply to each 800 x 800 um window for Activ and Metal1 to Metal5, of which
+the block holds several. On TopMetal1 the straps, two in each strap pitch,
+cover 5.8% of the block against the global minimum of 25% (TM1.c), so chip fill
+on TopMetal1, over the block or elsewhere on the die, must make up the
+difference.
+
+Fill inside the outline adds capacitance that the block extraction did not see.
+The smallest slacks of the block are +0.375 ns for setup at the slow corner in
+``func`` and +0.060 ns for hold at the fast corner in both modes
+(``runs/signoff_3.rst``), and the filled layout must be extracted and timed
+against them.
+
+
+SRAM views and corners
+----------------------
+
+The block uses the kit SRAMs ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (seven, 784.5
+x 191.3 um) and ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (two, 702.8 x 137.0 um).
+The kit gives Liberty for both at three corners: slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -55 C). It has no SRAM view at -40 C, so the
+fast corner pairs cells at -40 C with SRAMs at -55 C.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Used by
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - synthesis, layout, sign-off, clock tree check
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - sign-off (timing, clock slew, power, IR drop), clock tree check
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - layout, sign-off, clock tree check
+
+Timing at every corner rests on the SRAMs' own view for that corner. These
+figures rest on a typical-only or abstract SRAM view and are estimates:
+
+* Power, whose SRAM share comes from the typical view alone.
+* IR drop, which places the current of each SRAM at its abstract pins and
+  leaves out the drop inside it.
+* DRC and LVS, which took the SRAM layouts as black boxes of the kit and did
+  not check inside them.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the views into ``build/views`` (``runs/views_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Holds
+     - Leaves out
+   * - GDS
+     - The routed block, with the cell and SRAM layouts of the kit merged in.
+     - Metal fill and a seal ring. It has no TopMetal2 shapes, and its density
+       was not checked.
+   * - Abstract LEF
+     - The outline, the TopMetal1 supply pins, the signal pins on their edges,
+       and obstructions over Metal1 to Metal5 across the block.
+     - Any obstruction on TopMetal1, so the gaps between the straps are open to
+       a router (Surroundings). The Metal5 ring and straps appear only as
+       obstruction.
+   * - Liberty, slow, typical and fast
+     - The ports' timing at one corner each, written in its own session from an
+       SDC without ``set_driving_cell``, so that no assumed driver is counted
+       into its arcs and the drivers of the chip set the input slews. The
+       ``rst_n`` and ``aresetn`` arcs include the clock tree latency (2.32 ns
+       at the slow corner, ``runs/views_1.rst``), which
+       ``-ignore_clock_latency`` at the top cannot take out.
+     - The paths inside the block, and the alignment of ``clk`` and ``aclk`` at
+       the pins, which the chip must hold (Clocks). The SDC's 5% derates.
+       Without them the input setup and hold checks are optimistic by up to
+       0.40 ns at the slow corner, 0.24 ns at typical and 0.15 ns at fast
+       (``runs/views_1.rst``). A top must keep that margin at the block's
+       inputs or time the ports flat with the netlist and SPEF. Every mode but
+       ``func`` (``scan_en`` and ``test_mode`` at 0), and power, noise and
+       crosstalk figures.
+   * - Final netlist
+     - The routed netlist, with scan, the clock tree, repair and hold buffers
+       and filler cells. The SRAMs are macros of the kit.
+     - Supply connections.
+   * - SPEF
+     - One for each extraction corner: maximum RC for slow, nominal for
+       typical, minimum RC for fast. The extraction rules of the kit are
+       nominal only, so maximum and minimum scale the capacitance by 1.12 and
+       0.88 and keep the resistance, as sign-off does.
+     - Coupling to chip wires and fill.
+   * - SDC, ``func`` and ``scan_shift``
+     - Clocks, case analysis, uncertainty, derates, the port budgets of the
+       constraints, and the driver and load that sign-off assumed at the ports.
+       It reads without the sign-off tool's helper file. Each port budget
+       counts from the clock pin of one ``clk`` or ``aclk`` register, chosen
+       once for all three corners by the sign-off helper's mean-arrival rule
+       while the views were written, so the SDC is read with the final
+       netlist and its SPEF.
+     - The constraints of the layout flow, in which ``scan_en`` and
+       ``test_mode`` are left free.
+
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Limit
+     - What it means at the chip
+   * - Fit accuracy
+     - The fitted frequency is unambiguous within an eighth of the sample rate
+       of the fit IF. The phase is right while the carrier lies within 1/64 of
+       the sample rate of the IF (3.125 MHz at 200 MS/s). A single fit's
+       frequency error depends on the burst phase, up to 1.5% of the offset at
+       1 MHz, and averages out over bursts of random phase. The burst image is
+       at least 30 dB down for carriers within 2 MHz of an IF of 50 MHz. A
+       burst with no energy at the carrier gives a large AFC step (``afc_word``
+       = 1,163,700 at the reset IF), so the receiver controller must ignore the
+       AFC word of a pulse that it did not transmit. The specification, Burst
+       fitter, gives the details.
+   * - Skid buffer drop guard
+     - Occupancy never exceeds 104 of the 256 words at any input rate, which
+       every bench run asserts from ``SKID_HIGH_WATER``, so the drop logic
+       cannot be reached from the ports. ``DROPPED_WORDS`` and
+       ``STATUS`` bit 3 stay 0, and a test at the chip cannot set them.
+   * - IR drop
+     - Static only, with ideal supplies at the TopMetal1 pins. Dynamic drop was
+       not analysed.
+   * - Power
+     - Activity comes from a simulation without cell delays, so glitch power is
+       left out.
