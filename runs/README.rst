@@ -126,3 +126,12 @@ Each run has its record beside this file.
      -
      -
      -
+   * - `release_1_0 <release_1_0.rst>`_
+     - 926f6a3
+     - make signoff --release from a clean clone, SIGNOFF PASS
+     - +0.375 (sign-off)
+     - 0
+     - +0.060 (sign-off, fast)
+     - 0
+     - 0
+     - 2.128
