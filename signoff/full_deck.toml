@@ -1,0 +1,6 @@
+include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
+name = "sagato_rcp-full_deck"
+
+# the released layout with the kit's whole DRC deck, extra rules included
+[vars]
+flow = "build/flow"
