@@ -12,7 +12,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CONFIG = ROOT / "signoff" / "sagato_rcp.toml"
+CONFIG = ROOT / "signoff" / "block.toml"
 EXITS = {1: "not equivalent", 2: "no answer", 3: "the netlist was refused",
          4: "the job, a library or the reference was refused", 5: "eqcheck could not run"}
 
