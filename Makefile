@@ -21,7 +21,7 @@ MODES := func scan_shift
 
 .PHONY: synth floorplan place cts route gds check-floorplan check-floorplan-selftest check-clocks \
 	check-clocks-selftest check-lane-paths check-lane-paths-selftest check-unrouted check-unrouted-selftest \
-	check-topmetal2 clean
+	check-topmetal2 check-pins check-pins-selftest check-spares check-spares-selftest clean
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -37,7 +37,7 @@ gds: $(FLOW_DIR)/$(DESIGN).gds
 
 include tools/tools.mk
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl flow/pins.tsv $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
@@ -46,7 +46,7 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
 	$(call run_stage,pdn)
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/chains.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/chains.tcl
 	$(call run_stage,place)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl
@@ -146,6 +146,29 @@ check-unrouted-selftest: $(FLOW_DIR)/final.def scripts/check_unrouted.tcl
 		echo "check_unrouted passed a net without wires"; exit 1; fi
 	grep "^check_unrouted: FAIL, 1 of" $(FLOW_DIR)/logs/check_unrouted_selftest.log
 
+# Spare groups of the final layout against the plan: the reach of every kind from the rows, the mix of each group,
+# FIXED placement and tied inputs. The self-test takes away the group whose loss leaves the largest hole, and moves
+# one spare to PLACED, in copies under spares_selftest.
+check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	python3 scripts/check_spares.py $< > $(FLOW_DIR)/logs/check_spares.log 2>&1 \
+		|| (grep "^FAIL" $(FLOW_DIR)/logs/check_spares.log | head -20; tail -1 $(FLOW_DIR)/logs/check_spares.log; exit 1)
+	tail -1 $(FLOW_DIR)/logs/check_spares.log
+
+check-spares-selftest: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl
+	mkdir -p $(FLOW_DIR)/logs
+	python3 scripts/check_spares.py --selftest --out $(FLOW_DIR)/spares_selftest $< \
+		> $(FLOW_DIR)/logs/check_spares_selftest.log 2>&1 || (tail -8 $(FLOW_DIR)/logs/check_spares_selftest.log; exit 1)
+	grep "^selftest: .*caught" $(FLOW_DIR)/logs/check_spares_selftest.log
+	tail -1 $(FLOW_DIR)/logs/check_spares_selftest.log
+
+# The final pins equal the pin file shape for shape; the self-test moves one pin by a track.
+check-pins: $(FLOW_DIR)/final.def scripts/check_pins.py flow/pins.tsv
+	python3 scripts/check_pins.py --pins flow/pins.tsv --def $<
+
+check-pins-selftest: $(FLOW_DIR)/final.def scripts/check_pins.py flow/pins.tsv
+	python3 scripts/check_pins.py --pins flow/pins.tsv --def $< --selftest $(FLOW_DIR)/pins_selftest
+
 check-topmetal2: $(FLOW_DIR)/$(DESIGN).gds scripts/check_topmetal2.py
 	$(PYTHON) scripts/check_topmetal2.py --selftest
 	$(PYTHON) scripts/check_topmetal2.py --top $(DESIGN) $<
@@ -187,6 +210,7 @@ check-route: $(FLOW_DIR)/final.def
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
 CI_FUNCTION := test-model function four-state-selftest mutant-tests
 CI_LAYOUT := check-floorplan check-floorplan-selftest early check-route check-unrouted check-unrouted-selftest \
+	check-pins check-pins-selftest check-spares check-spares-selftest \
 	layout-signoff equiv equiv-selftest \
 	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
 	check-lane-paths-selftest
@@ -212,7 +236,8 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 
 # The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
 # SIGNOFF_FLAGS takes --record or --release.
-OWN_CHECKS := check-floorplan check-floorplan-selftest check-route equiv equiv-selftest scan-sim scan-sim-selftest \
+OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
+	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
 	check-lane-paths-selftest mutant-tests
 SIGNOFF_FLAGS ?=

@@ -57,12 +57,12 @@ proc is_tie {net} {
     expr {$kind eq "cell" && [string match *tie* $name]}
 }
 
-# scan flops by clock port
+# scan flops by clock port, spares left out
 set scan_masters [dict values $scan_twins]
 set domains {}
 set flop_count 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_prefix* [$inst getName]]} continue
     set clock [source_port [[$inst findITerm CLK] getNet]]
     if {$clock eq ""} {
         error "no clock port found for [$inst getName]"

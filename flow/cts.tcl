@@ -9,10 +9,10 @@ proc location_of {inst} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# clock gates to the centre of the registers they clock
+# clock gates but the spares to the centre of the registers they clock
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+    if {[[$inst getMaster] getName] ni $clock_gate_cells || [string match $spare_prefix* [$inst getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     set sum_x 0.0
     set sum_y 0.0

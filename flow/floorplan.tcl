@@ -109,34 +109,40 @@ foreach inst [$block getInsts] {
 # keep-outs: no rows in the channels between stores, a strip beside every pin face
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# pins: samples in the skid channel, afc below it, stream under the velocity store, the rest in the south-west opening
-set lowest_skid [ord::dbu_to_microns [[[lindex $skid_macros 1] getBBox] yMin]]
-set first_velocity [lindex $velocity_macros 0]
-set velocity_bottom [ord::dbu_to_microns [[$first_velocity getBBox] yMin]]
-set south_row_start [expr {$row_start_x - $south_opening_margin}]
-set regions [dict create \
-    rx_* "left:[expr {$channel_bottom + $rx_pin_inset}]-[expr {$channel_top - $rx_pin_inset}]" \
-    afc_* "left:[expr {$lowest_skid - [lindex $afc_pin_drop 1]}]-[expr {$lowest_skid - [lindex $afc_pin_drop 0]}]" \
-    m_axis_* "right:[expr {$velocity_bottom - [lindex $stream_pin_drop 1]}]-[expr {$velocity_bottom - [lindex $stream_pin_drop 0]}]"]
-foreach {side patterns} $pin_sides {
-    foreach pattern $patterns {
-        if {[dict exists $regions $pattern]} {
-            set region [dict get $regions $pattern]
-        } elseif {$side eq "bottom"} {
-            set region "bottom:[expr {$core_left + $south_opening_margin}]-$south_row_start"
-        } else {
-            set region "$side:*"
-        }
-        set names {}
-        foreach bterm [$block getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-            }
-        }
-        set_io_pin_constraint -pin_names $names -region $region
+# Signal pins come from the pin file alone, so that a netlist change moves none of them. A port missing from the
+# file, or an entry without a port, stops the floorplan.
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set ports [$bterm getName] 1
     }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+set channel [open $pin_file]
+set entries {}
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string match "port\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 9} {
+        error "$pin_file: unreadable line: $line"
+    }
+    lassign $fields name direction layer edge order x_min y_min x_max y_max
+    if {![dict exists $ports $name]} {
+        error "$pin_file: $name is no port of $design"
+    }
+    if {[dict exists $entries $name]} {
+        error "$pin_file: $name is listed twice"
+    }
+    dict set entries $name 1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]] \
+        -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+}
+close $channel
+foreach name [dict keys $ports] {
+    if {![dict exists $entries $name]} {
+        error "$pin_file: port $name has no entry"
+    }
+}
+puts "pins placed from $pin_file: [dict size $entries]"
 
 report_design_area
 write_db $build_dir/1_floorplan.odb

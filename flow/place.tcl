@@ -2,6 +2,8 @@ set start 3_pdn
 source flow/setup.tcl
 file mkdir $build_dir/reports
 
+source flow/spares.tcl
+
 # congestion judged with the router's layer shares
 set_routing_layers -signal $route_layers
 foreach {layer share} $layer_adjustments {

@@ -39,8 +39,6 @@ set utilization_target 66
 set signal_layers Metal1-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set pin_layer_horizontal Metal3
-set pin_layer_vertical Metal2
 
 # macro rows: trip 1 north, trip 2 south, stores in data-flow order
 set row_start_x 380.0
@@ -52,16 +50,12 @@ set skid_channel 100.0
 set macro_halo_x 40.0
 set macro_halo_y 10.0
 
-# pins by edge: the rx pins level with the channel's rows, the afc pins a span below the skid pair and the
-# stream pins below the velocity store
+# pins by edge, as the pin file places them
+set pin_file flow/pins.tsv
 set pin_sides [dict create \
     left {rx_* afc_*} \
     right {m_axis_*} \
     bottom {s_axil_* trig_* clk aclk rst_n aresetn scan_en test_mode scan_in* scan_out*}]
-set south_opening_margin 10.0
-set rx_pin_inset $macro_halo_y
-set afc_pin_drop {20.0 120.0}
-set stream_pin_drop {20.0 160.0}
 
 # power grid
 set rail_width 0.44
@@ -91,6 +85,17 @@ set scan_band_height 30.0
 
 # placement
 set place_density 0.56
+
+# spare cells: the mix of one group, its reach and the pitch of its lattice
+set spare_prefix spare_
+set spare_mix {inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi22 sg13g2_a22oi_1
+    oai21 sg13g2_o21ai_1 xnor2 sg13g2_xnor2_1 buf sg13g2_buf_2 mux2 sg13g2_mux2_1 flop0 sg13g2_sdfrbpq_1
+    flop1 sg13g2_sdfrbpq_1 gate sg13g2_slgcp_1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_clock_port clk
+set spare_reach 165.0
+set spare_pitch 150.0
 
 # clock tree
 set clock_ports {clk aclk}

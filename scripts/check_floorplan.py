@@ -33,7 +33,7 @@ source flow/settings.tcl
 foreach name [info globals] {
     if {[string match tcl* $name] || $name in {env argv argv0 argc auto_path errorCode errorInfo}} continue
     if {[array exists $name]} continue
-    puts "[list $name [set $name]]"
+    puts [list $name [string map {"\n" " "} [set $name]]]
 }
 """
 
@@ -452,7 +452,9 @@ def check_scan(design, settings, cells):
                     pending.append(pin_net[(instance, "X")])
         return found
 
-    flops = [name for name, component in design["components"].items() if component["master"] in scan_flops]
+    spares = {name for name in design["components"] if name.startswith(settings["spare_prefix"])}
+    flops = [name for name, component in design["components"].items()
+             if component["master"] in scan_flops and name not in spares]
     leftover = [name for name, component in design["components"].items() if component["master"] in plain_flops]
     if leftover:
         faults.append(f"{len(leftover)} flops have no scan twin, such as {leftover[0]}")
@@ -501,6 +503,9 @@ def check_scan(design, settings, cells):
         faults.append(f"{chains} scan chains, not {SCAN_CHAINS}")
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
+    for flop in chained:
+        if flop.startswith(settings["spare_prefix"]):
+            faults.append(f"spare {flop} is on chain {chained[flop]}")
     return faults
 
 
@@ -518,7 +523,7 @@ def selftest(text, settings, cells):
     if faults:
         print("selftest: the layout itself fails, so the broken copies prove nothing")
         return 1
-    pin = re.search(r"- (rx_sample\[0\]) .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
+    pin = re.search(r"- (rx_sample\[0\]) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.S)
     die_x = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", text).group(1)
     moved_pin = text[:pin.start(2)] + die_x + text[pin.end(2):]
     macro = re.search(r"(u_trip\\\[\d+\\\]\.u_corr\.u_prev\.u_mem \S+ \+ FIXED \( \S+ \S+ \) )N ", text)

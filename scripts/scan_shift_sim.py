@@ -248,26 +248,47 @@ def trace_chains(netlist):
         if len(chain["clocks"]) > 1:
             problems.append(f"chain {index}: flops on {' and '.join(sorted(chain['clocks']))}")
 
-    # every flip-flop on a chain, every scan enable from scan_en
-    scan_flops = [name for name in netlist.instances if netlist.kind(name) == "scan_flop"]
-    plain_flops = [name for name in netlist.instances if netlist.kind(name) == "flop"]
+    # every flip-flop on a chain and every scan enable from scan_en, but the spares, which stay off the chains
+    # with their scan enables on a spare tie cell
+    spare_prefix, spare_tie = spare_plan()
+    spares = [name for name in netlist.instances if name.startswith(spare_prefix)]
+    scan_flops = [name for name in netlist.instances if netlist.kind(name) == "scan_flop" and name not in spares]
+    plain_flops = [name for name in netlist.instances if netlist.kind(name) == "flop" and name not in spares]
     missing = [name for name in scan_flops if name not in on_chain]
     if plain_flops:
         problems.append(f"{len(plain_flops)} flip-flops without scan, such as {plain_flops[0]}")
     if missing:
         problems.append(f"{len(missing)} scan flip-flops on no chain, such as {missing[0]}")
     enables = scan_flops + [name for name in netlist.instances if netlist.kind(name) == "clock_gate"
-                            and netlist.pin(name, "SCE") is not None]
+                            and netlist.pin(name, "SCE") is not None and name not in spares]
     wrong = [name for name in enables if netlist.source(netlist.pin(name, "SCE"), False) != ("scan_en", 0)]
     if wrong:
         problems.append(f"{len(wrong)} scan enables not driven by scan_en, such as {wrong[0]}")
+    spare_enables = [name for name in spares if netlist.pin(name, "SCE") is not None]
+    untied = []
+    for name in spare_enables:
+        source, parity = netlist.source(netlist.pin(name, "SCE"), False)
+        tie = source[len("cell "):] if source and source.startswith("cell ") else None
+        if name in on_chain or parity or tie not in netlist.instances or netlist.instances[tie][0] != spare_tie:
+            untied.append(name)
+    if untied:
+        problems.append(f"{len(untied)} spare scan enables not on a {spare_tie} or spares on a chain, such as {untied[0]}")
     summary = {"scan_flops": len(scan_flops), "plain_flops": len(plain_flops),
-               "enables": len(enables), "enables_wrong": len(wrong), "off_chain": len(missing)}
+               "enables": len(enables), "enables_wrong": len(wrong), "off_chain": len(missing),
+               "spare_enables": len(spare_enables), "spares_untied": len(untied)}
     return chains, problems, summary
 
 
 # shift patterns: 0011 repeating, shifted by the chain's index, with the marker 1010 and the index in
 # binary at a place of the chain's own
+
+def spare_plan():
+    """The spare cells' name prefix and tie cell, from the flow's settings."""
+    script = "source flow/settings.tcl\nputs [list $spare_prefix $spare_tie]\n"
+    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, cwd=ROOT).stdout
+    prefix, tie = output.split()
+    return prefix, tie
+
 
 def pattern(index, length):
     bits = [(1 if (position + index) % 4 >= 2 else 0) for position in range(length)]
@@ -346,6 +367,7 @@ def check(simulator, netlist_path, out_dir, jobs, seed):
              f"scan flip-flops {summary['scan_flops']}, without scan {summary['plain_flops']}, "
              f"on no chain {summary['off_chain']}",
              f"scan enables {summary['enables']}, not from scan_en {summary['enables_wrong']}",
+             f"spare scan enables {summary['spare_enables']}, not tied low {summary['spares_untied']}",
              f"simulator {simulator}, shift cycles {shifts}, seed {seed}",
              f"trace {trace_seconds:.0f} s, build {build_seconds:.0f} s, run {run_seconds:.1f} s",
              "",
