@@ -11,7 +11,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts" / "four_state_sim.sv"
-CONFIG = ROOT / "signoff" / "sagato_rcp.toml"
+CONFIG = ROOT / "signoff" / "block.toml"
 REGISTERS = "rtl/rcp_regs.sv"
 UNRESET = "      s_axil_bvalid <= 1'b0;\n"
 

@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TESTS = ROOT / "tests" / "mutants"
-CONFIG = ROOT / "signoff" / "sagato_rcp.toml"
+CONFIG = ROOT / "signoff" / "block.toml"
 
 
 class CheckError(Exception):
