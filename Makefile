@@ -296,8 +296,13 @@ mutant-tests:
 VIEWS_DIR ?= build/views
 VIEWS_THREADS := 2
 VIEW_CORNERS := slow typ fast
+# a model's slack may exceed the flat block's by VIEWS_OPTIMISM and fall short of it by VIEWS_PESSIMISM, in ns
+VIEWS_OPTIMISM := 0.010
+VIEWS_PESSIMISM := 0.100
+# pessimism that the margins add to each check of a model, in ns
+VIEWS_ALLOWANCE := 0.020
 VIEWS_SCRIPTS := scripts/views_common.tcl scripts/views_abstract.tcl scripts/views_parasitics.tcl scripts/views_sdc.tcl \
-	scripts/views_timing.tcl scripts/compare_views.tcl scripts/check_view_gds.py
+	scripts/views_timing.tcl scripts/compare_views.tcl scripts/views_margins.py scripts/check_view_gds.py
 
 .PHONY: views views-selftest
 
@@ -306,48 +311,58 @@ define run_view
 		> $(VIEWS_DIR)/logs/$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1)
 endef
 
+# mode, corner, Liberty, report, table of differences, limits ("none" to measure only) and, if not the block's, LEF
 define compare_view
-	VIEWS_CORNER=$(1) VIEWS_LEF=$(or $(4),$(VIEWS_DIR)/$(DESIGN).lef) VIEWS_LIBERTY=$(2) VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-	VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_func_$(1).tsv \
-	VIEWS_WORK=$(dir $(3))work VIEWS_REPORT=$(3)
+	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LEF=$(or $(7),$(VIEWS_DIR)/$(DESIGN).lef) VIEWS_LIBERTY=$(3) \
+	VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SDC=$(VIEWS_DIR)/work/model_$(1).sdc \
+	VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_$(1)_$(2).tsv VIEWS_WORK=$(dir $(4))work VIEWS_REPORT=$(4) \
+	VIEWS_DIFFERENCES=$(5) VIEWS_LIMITS="$(6)"
 endef
 
-# the two modes' SDC sessions run side by side on one thread each
+# Sessions side by side run on one thread each: the two modes' SDC sessions, then both modes' timing at each
+# corner. Each model is written raw, measured against the flat block, given its margins and compared again.
 views: $(VIEWS_SCRIPTS)
 	for file in final.def final.v $(DESIGN).gds; do \
 		test -s $(FLOW_DIR)/$$file || { echo "views: $(FLOW_DIR)/$$file is missing or empty"; exit 1; }; \
 	done
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work/raw
 	cp $(FLOW_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	$(call run_view,abstract,VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef,$(ROUTER) scripts/views_abstract.tcl)
 	$(call run_view,parasitics,,$(TIMER) scripts/views_parasitics.tcl)
 	pids=""; for mode in $(MODES); do \
 		( $(call run_view,sdc_$$mode,THREADS=1 VIEWS_MODE=$$mode VIEWS_MODE_SDC=constraints/$$mode.sdc \
-			VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc,$(TIMER) scripts/views_sdc.tcl) ) & pids="$$pids $$!"; \
+			VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc VIEWS_MODEL_SDC=$(VIEWS_DIR)/work/model_$$mode.sdc,$(TIMER) scripts/views_sdc.tcl) ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	for corner in $(VIEW_CORNERS); do \
-		$(call run_view,timing_$$corner,VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-			VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_func.sdc VIEWS_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-			VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_func_$$corner.tsv,$(TIMER) scripts/views_timing.tcl) || exit 1; \
+		pids=""; for mode in $(MODES); do \
+			( $(call run_view,timing_$${mode}_$$corner,THREADS=1 VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SDC=$(VIEWS_DIR)/work/model_$$mode.sdc \
+				VIEWS_LIBERTY=$(VIEWS_DIR)/work/raw/$(DESIGN)_$${mode}_$$corner.lib \
+				VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_$${mode}_$$corner.tsv,$(TIMER) scripts/views_timing.tcl) ) & pids="$$pids $$!"; \
+		done; status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0 || exit 1; \
 	done
-	$(call run_view,timing_scan_shift,VIEWS_CORNER=typ VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-		VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_scan_shift.sdc VIEWS_LIBERTY=none \
-		VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_scan_shift_typ.tsv,$(TIMER) scripts/views_timing.tcl)
 	$(PYTHON) scripts/check_view_gds.py --gds $(VIEWS_DIR)/$(DESIGN).gds --lef $(VIEWS_DIR)/$(DESIGN).lef --top $(DESIGN)
-	for corner in $(VIEW_CORNERS); do \
-		$(call run_view,compare_$$corner,$(call compare_view,$$corner,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib,$(VIEWS_DIR)/compare_$$corner.txt),$(TIMER) scripts/compare_views.tcl) || exit 1; \
-		tail -1 $(VIEWS_DIR)/compare_$$corner.txt; \
-	done
+	python3 scripts/check_pins.py --pins flow/pins.tsv --def $(VIEWS_DIR)/$(DESIGN).lef
+	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+		view=$${mode}_$$corner; \
+		$(call run_view,measure_$$view,$(call compare_view,$${mode},$${corner},$(VIEWS_DIR)/work/raw/$(DESIGN)_$$view.lib,$(VIEWS_DIR)/work/raw/compare_$$view.txt,$(VIEWS_DIR)/work/raw/differences_$$view.tsv,none),$(TIMER) scripts/compare_views.tcl) || exit 1; \
+		tail -1 $(VIEWS_DIR)/work/raw/compare_$$view.txt; \
+		$(PYTHON) scripts/views_margins.py --liberty $(VIEWS_DIR)/work/raw/$(DESIGN)_$$view.lib \
+			--differences $(VIEWS_DIR)/work/raw/differences_$$view.tsv --sdc $(VIEWS_DIR)/work/model_$$mode.sdc \
+			--allowance $(VIEWS_ALLOWANCE) --out $(VIEWS_DIR)/$(DESIGN)_$$view.lib || exit 1; \
+		$(call run_view,compare_$$view,$(call compare_view,$${mode},$${corner},$(VIEWS_DIR)/$(DESIGN)_$$view.lib,$(VIEWS_DIR)/compare_$$view.txt,$(VIEWS_DIR)/work/differences_$$view.tsv,$(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM)),$(TIMER) scripts/compare_views.tcl) || exit 1; \
+		tail -1 $(VIEWS_DIR)/compare_$$view.txt; \
+	done; done
 	grep -h "WNS" $(VIEWS_DIR)/logs/sdc_*.log $(VIEWS_DIR)/logs/timing_*.log
 	ls -l $(VIEWS_DIR)
 
-# An empty Liberty, one whose cell has lost its setup arcs, and a LEF with TopMetal1 blocked must each fail the
-# read-back.
+# An empty Liberty, one whose cell has lost its setup arcs, a LEF with TopMetal1 blocked, a model without its
+# margins (optimistic) and one with too large an allowance (pessimistic) must each fail the read-back.
 define expect_compare_failure
-	if $(call compare_view,typ,$(2),$(VIEWS_DIR)/selftest/compare_$(1).txt,$(3)) $(TIMER) scripts/compare_views.tcl \
-		> $(VIEWS_DIR)/selftest/$(1).log 2>&1; then echo "compare_views passed the $(1) case"; exit 1; fi
+	if $(call compare_view,$(2),$(3),$(4),$(VIEWS_DIR)/selftest/compare_$(1).txt,$(VIEWS_DIR)/selftest/differences_$(1).tsv,$(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM),$(5)) \
+		$(TIMER) scripts/compare_views.tcl > $(VIEWS_DIR)/selftest/$(1).log 2>&1; then echo "compare_views passed the $(1) case"; exit 1; fi
 	grep -m1 "compare_views:" $(VIEWS_DIR)/selftest/$(1).log
 endef
 
@@ -357,8 +372,15 @@ views-selftest:
 	awk '/^ *timing\(\) \{/ { group = $$0; depth = 1; \
 		while (depth > 0 && (getline line) > 0) { group = group "\n" line; depth += gsub(/\{/, "{", line) - gsub(/\}/, "}", line) } \
 		if (group !~ /setup_rising/) print group; next } { print }' \
-		$(VIEWS_DIR)/$(DESIGN)_typ.lib > $(VIEWS_DIR)/selftest/no_setup.lib
+		$(VIEWS_DIR)/$(DESIGN)_func_typ.lib > $(VIEWS_DIR)/selftest/no_setup.lib
 	sed 's/^  OBS$$/&\n    LAYER TopMetal1 ;\n     RECT  0 0 10 10 ;/' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_DIR)/selftest/blocked.lef
-	$(call expect_compare_failure,empty,$(VIEWS_DIR)/selftest/empty.lib)
-	$(call expect_compare_failure,no_setup,$(VIEWS_DIR)/selftest/no_setup.lib)
-	$(call expect_compare_failure,blocked,$(VIEWS_DIR)/$(DESIGN)_typ.lib,$(VIEWS_DIR)/selftest/blocked.lef)
+	$(PYTHON) scripts/views_margins.py --liberty $(VIEWS_DIR)/work/raw/$(DESIGN)_scan_shift_fast.lib \
+		--differences $(VIEWS_DIR)/work/raw/differences_scan_shift_fast.tsv --sdc $(VIEWS_DIR)/work/model_scan_shift.sdc \
+		--allowance 0.150 --out $(VIEWS_DIR)/selftest/pessimistic.lib
+	$(call expect_compare_failure,empty,func,typ,$(VIEWS_DIR)/selftest/empty.lib)
+	$(call expect_compare_failure,no_setup,func,typ,$(VIEWS_DIR)/selftest/no_setup.lib)
+	$(call expect_compare_failure,blocked,func,typ,$(VIEWS_DIR)/$(DESIGN)_func_typ.lib,$(VIEWS_DIR)/selftest/blocked.lef)
+	$(call expect_compare_failure,optimistic,func,slow,$(VIEWS_DIR)/work/raw/$(DESIGN)_func_slow.lib)
+	grep -m1 "most optimistic" $(VIEWS_DIR)/selftest/compare_optimistic.txt
+	$(call expect_compare_failure,pessimistic,scan_shift,fast,$(VIEWS_DIR)/selftest/pessimistic.lib)
+	grep -m1 "most optimistic" $(VIEWS_DIR)/selftest/compare_pessimistic.txt

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the signal pins of a DEF with the pin file, shape for shape."""
+"""Compares the signal pins of a DEF or an abstract LEF with the pin file, shape for shape."""
 
 import argparse
 import os
@@ -28,9 +28,45 @@ def read_pin_file(path):
     return entries
 
 
+def read_lef_pins(path):
+    """Signal pins of the one macro of an abstract LEF, as read_pins gives them for a DEF."""
+    pins = {}
+    die = None
+    pin = None
+    with open(path) as lines:
+        for line in lines:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                die = (0, 0, round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "direction": "", "use": "SIGNAL", "layer": None, "shapes": []}
+            elif pin is None:
+                continue
+            elif words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0] == "LAYER":
+                pin["layer"] = words[1]
+            elif words[0] == "RECT":
+                pin["shapes"].append((pin["layer"], *[round(float(value) * 1000) for value in words[1:5]]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin["name"]:
+                if pin["use"] not in ("POWER", "GROUND"):
+                    if len(pin["shapes"]) != 1:
+                        raise SystemExit(f"check_pins: FAIL, LEF pin {pin['name']} has {len(pin['shapes'])} shapes")
+                    layer, *box = pin["shapes"][0]
+                    pins[pin["name"]] = (pin["direction"], layer, tuple(box))
+                pin = None
+    if die is None or not pins:
+        raise SystemExit(f"check_pins: FAIL, {path} has no SIZE or no signal pins")
+    return pins, die, 1000
+
+
 def compare(pin_file, def_file):
     entries = read_pin_file(pin_file)
-    pins, die, units = read_pins(def_file)
+    pins, die, units = read_lef_pins(def_file) if def_file.endswith(".lef") else read_pins(def_file)
     if units != 1000:
         return [f"{def_file} has {units} database units per um, the pin file 1000"]
     faults = []
@@ -84,7 +120,7 @@ def moved_copy(def_file, out_dir):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pins", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="a DEF, or an abstract LEF (.lef)")
     parser.add_argument("--selftest", metavar="DIR", help="check a copy with one pin moved, which must fail")
     args = parser.parse_args()
 

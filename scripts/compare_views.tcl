@@ -9,6 +9,7 @@ proc setting {name} {
     }
     return $::env($name)
 }
+set mode [setting VIEWS_MODE]
 set corner [setting VIEWS_CORNER]
 set block_lef [setting VIEWS_LEF]
 set liberty [setting VIEWS_LIBERTY]
@@ -17,6 +18,12 @@ set view_sdc [setting VIEWS_SDC]
 set port_timing [setting VIEWS_PORT_TIMING]
 set work_dir [setting VIEWS_WORK]
 set report_file [setting VIEWS_REPORT]
+set differences_file [setting VIEWS_DIFFERENCES]
+# "none" measures only; otherwise the largest optimistic and pessimistic difference allowed, in ns
+set limits [setting VIEWS_LIMITS]
+if {$limits ne "none" && ([llength $limits] != 2 || ![string is double -strict [lindex $limits 0]] || ![string is double -strict [lindex $limits 1]])} {
+    error "compare_views: VIEWS_LIMITS is neither none nor two numbers: $limits"
+}
 foreach file [list $block_lef $liberty $netlist $view_sdc $port_timing] {
     if {![file exists $file] || [file size $file] == 0} {
         error "compare_views: $file is missing or empty"
@@ -38,7 +45,7 @@ foreach line [lines_of $port_timing] {
     set fields [split $line \t]
     switch [lindex $fields 0] {
         reference { dict set references [lindex $fields 1] [lrange $fields 2 3] }
-        port { dict set flat [lindex $fields 1] [lrange $fields 2 4] }
+        port { dict set flat [lindex $fields 1] [lrange $fields 2 6] }
     }
 }
 if {![dict size $flat] || ![dict size $references]} {
@@ -107,7 +114,7 @@ foreach line [lines_of $netlist] {
 if {![llength $declarations]} {
     error "compare_views: no ports of $design in $netlist"
 }
-set top_file $work_dir/top_$corner.v
+set top_file $work_dir/top_${mode}_$corner.v
 set channel [open $top_file w]
 puts $channel "module views_top ([join [lmap entry $declarations { lindex $entry 2 }] {, }]);"
 foreach entry $declarations {
@@ -128,16 +135,18 @@ foreach port [dict keys $flat] {
     }
 }
 
-# The block's SDC for the top: virtual clocks in place of the reference registers and no board driver, as for the
-# model. The timer takes a reference register's late arrival in setup checks and its early one in hold checks,
-# at launch and capture alike, so outputs get a second virtual clock with early and late latency swapped. The
-# derates stay, because the model's arcs are written without them.
+# The block's SDC for the top: virtual clocks in place of the reference registers. The timer takes a reference
+# register's late arrival in setup checks and its early one in hold checks, at launch and capture alike, so
+# outputs get a second virtual clock with early and late latency swapped. The derates stay, because the model's
+# arcs are written without them.
 set top_lines {}
 set uncertainty {}
 set clock_lines {}
 set outside {}
 foreach line [lines_of $view_sdc] {
-    if {[regexp {^\s*set_driving_cell\s} $line]} continue
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+        error "compare_views: [file tail $view_sdc] sets a driving cell, which the models are written without"
+    }
     if {[regexp {^\s*set\s+(\S+)\s+\[list -clock (\S+) -reference_pin \[get_pins \{[^\}]*\}\]\]} $line -> variable clock]} {
         if {![dict exists $clock_lines $clock]} {
             error "compare_views: no create_clock for $clock ahead of its reference"
@@ -171,7 +180,7 @@ foreach line [lines_of $view_sdc] {
     }
     lappend top_lines $line
 }
-set top_sdc $work_dir/top_$corner.sdc
+set top_sdc $work_dir/top_${mode}_$corner.sdc
 set channel [open $top_sdc w]
 puts $channel [join $top_lines \n]
 close $channel
@@ -196,70 +205,108 @@ foreach line [lines_of $view_sdc] {
 }
 set rows {}
 set faults {}
+set checks {}
 dict for {port entry} $flat {
-    lassign $entry direction flat_setup flat_hold
+    set direction [lindex $entry 0]
     set pin [get_pins u_block/$port]
-    set model_setup [slack [get_property $pin slack_max]]
-    set model_hold [slack [get_property $pin slack_min]]
-    foreach {side flat_value model_value} [list setup $flat_setup $model_setup hold $flat_hold $model_hold] {
+    set group other
+    foreach pattern $groups {
+        if {[string match $pattern $port]} {
+            set group $pattern
+            break
+        }
+    }
+    if {$port in $bounded} {
+        set group $port
+    }
+    foreach {side transition} {setup rise setup fall hold rise hold fall} flat_value [lrange $entry 1 4] {
+        set model_value [slack [get_property $pin slack_[expr {$side eq "setup" ? "max" : "min"}]_$transition]]
         if {($flat_value eq "-") != ($model_value eq "-")} {
-            lappend faults "$port $side: flat $flat_value, model $model_value"
+            lappend faults "$port $side $transition: flat $flat_value, model $model_value"
             continue
         }
         if {$flat_value eq "-"} continue
-        set group [expr {$port in $bounded ? "max_delay" : "other"}]
-        foreach pattern [expr {$port in $bounded ? {} : $groups}] {
-            if {[string match $pattern $port]} {
-                set group $pattern
-                break
-            }
-        }
-        dict lappend rows [list $group $direction $side] [list $port $flat_value $model_value]
+        set check [expr {$port in $bounded && $side eq "setup" ? "max_delay" : $side}]
+        set difference [format %.4f [expr {$model_value - $flat_value}]]
+        lappend checks [list $port $direction $check $transition $flat_value $model_value $difference]
+        dict lappend rows [list $group $direction $check] [list "$port $transition" $flat_value $model_value $difference]
     }
 }
+if {![llength $checks]} {
+    error "compare_views: no port is timed"
+}
 
+set channel [open $differences_file w]
+puts $channel "# written by scripts/compare_views.tcl: [file tail $liberty] against [file tail $port_timing], slack in ns"
+puts $channel [join {port direction check transition flat model difference} \t]
+foreach entry $checks {
+    puts $channel [join $entry \t]
+}
+close $channel
+
+proc signed {value} {
+    format %+.4f $value
+}
 set report {}
-lappend report "Liberty against the flat block, $corner corner"
+lappend report "Liberty against the flat block, $mode mode, $corner corner"
 lappend report ""
-lappend report "Block: [file tail $netlist] with [file tail [lindex [regexp -inline {\S+\.spef} [lindex [lines_of $port_timing] 0]] 0]] and [file tail $view_sdc] (no driving cell)."
+lappend report "Block: [file tail $netlist] with [file tail [lindex [regexp -inline {\S+\.spef} [lindex [lines_of $port_timing] 0]] 0]] and [file tail $view_sdc]."
 lappend report "Model: [file tail $liberty] and [file tail $block_lef], linked under a top of wires only."
-lappend report "Slack in ns; difference = model - flat, worst port of the group first, then the largest difference."
+if {$limits eq "none"} {
+    lappend report "Slack in ns; difference = model - flat, measured only."
+} else {
+    lappend report [format "Slack in ns; difference = model - flat, allowed from -%.3f (pessimistic) to +%.3f (optimistic)." {*}[lreverse $limits]]
+}
 lappend report ""
-lappend report [format "%-10s %-6s %-5s %5s %9s %9s %8s %8s  %s" group dir check ports flat model diff max|d| port]
-set worst_difference 0.0
+lappend report [format "%-14s %-6s %-9s %5s %9s %9s %8s  %-23s %8s  %-23s %s" group dir check arcs flat model "max diff" port "min diff" port outside]
+set outside_count 0
+set most_optimistic {}
+set most_pessimistic {}
 foreach key [lsort [dict keys $rows]] {
-    lassign $key group direction side
-    set entries [dict get $rows $key]
+    lassign $key group direction check
+    set entries [lsort -real -index 3 [dict get $rows $key]]
     set flat_worst [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
     set model_worst [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
-    set largest 0.0
-    set largest_port ""
-    foreach entry $entries {
-        lassign $entry port flat_value model_value
-        set difference [expr {abs($model_value - $flat_value)}]
-        if {$difference >= $largest} {
-            set largest $difference
-            set largest_port $port
+    set low [lindex $entries 0]
+    set high [lindex $entries end]
+    set outside 0
+    if {$limits ne "none"} {
+        lassign $limits optimism pessimism
+        foreach entry $entries {
+            set difference [lindex $entry 3]
+            if {$difference > $optimism || $difference < -$pessimism} {
+                incr outside
+                lappend faults [format "%s %s %s: flat %s, model %s, difference %s ns" [lindex $entry 0] $direction $check \
+                    [lindex $entry 1] [lindex $entry 2] [signed $difference]]
+            }
         }
+        incr outside_count $outside
     }
-    if {$group ne "max_delay"} {
-        set worst_difference [expr {max($worst_difference, $largest)}]
+    if {![llength $most_optimistic] || [lindex $high 3] > [lindex $most_optimistic 0]} {
+        set most_optimistic [list [lindex $high 3] "[lindex $high 0] $direction $check"]
     }
-    lappend report [format "%-10s %-6s %-5s %5d %9.4f %9.4f %8.4f %8.4f  %s" $group $direction $side [llength $entries] \
-        $flat_worst $model_worst [expr {$model_worst - $flat_worst}] $largest $largest_port]
+    if {![llength $most_pessimistic] || [lindex $low 3] < [lindex $most_pessimistic 0]} {
+        set most_pessimistic [list [lindex $low 3] "[lindex $low 0] $direction $check"]
+    }
+    lappend report [format "%-14s %-6s %-9s %5d %9.4f %9.4f %8s  %-23s %8s  %-23s %s" $group $direction $check [llength $entries] \
+        $flat_worst $model_worst [signed [lindex $high 3]] [lindex $high 0] [signed [lindex $low 3]] [lindex $low 0] \
+        [expr {$limits eq "none" ? "-" : $outside}]]
 }
 lappend report ""
 if {[llength $bounded]} {
-    lappend report "max_delay: [join $bounded {, }] keep a set_max_delay -ignore_clock_latency, which can't take the clock latency out of the model's arcs."
+    lappend report "max_delay: [join $bounded {, }] keep their set_max_delay -ignore_clock_latency at the top."
 }
-lappend report [format "largest difference at any other port: %.4f ns" $worst_difference]
 foreach fault $faults {
-    lappend report "FAIL timed on one side only: $fault"
+    lappend report "FAIL $fault"
 }
+set verdict [expr {$limits eq "none" ? "measured" : ([llength $faults] ? "FAIL" : "PASS")}]
+lappend report [format "%s %s: %d checks, most optimistic %s ns (%s), most pessimistic %s ns (%s), %s outside the limits: %s" \
+    $mode $corner [llength $checks] [signed [lindex $most_optimistic 0]] [lindex $most_optimistic 1] \
+    [signed [lindex $most_pessimistic 0]] [lindex $most_pessimistic 1] [expr {$limits eq "none" ? "none judged" : $outside_count}] $verdict]
 set channel [open $report_file w]
 puts $channel [join $report \n]
 close $channel
 puts [join $report \n]
 if {[llength $faults]} {
-    error "compare_views: [llength $faults] ports are timed on one side only"
+    error "compare_views: [llength $faults] checks of [file tail $liberty] are timed on one side only or lie outside the limits"
 }

@@ -2,6 +2,7 @@
 # session: with several loaded, every model gets the slow corner's clock-to-output.
 source scripts/views_common.tcl
 
+set mode [setting VIEWS_MODE]
 set corner [setting VIEWS_CORNER]
 set netlist [setting VIEWS_NETLIST]
 set view_sdc [setting VIEWS_SDC]
@@ -44,9 +45,11 @@ if {[llength $loaded] || $partial != 0} {
 }
 
 # The model is written without the board's driver, which write_timing_model would count into every arc.
-if {$liberty ne "none"} {
-    rename set_driving_cell ::views_set_driving_cell
-    proc set_driving_cell {args} {}
+set sdc_channel [open $view_sdc]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {[regexp -line {^\s*set_driving_cell\s.*$} $sdc_text found]} {
+    error "views_timing: [file tail $view_sdc] sets a driving cell: $found"
 }
 utl::teeStringBegin
 read_sdc $view_sdc
@@ -54,14 +57,10 @@ set sdc_messages [utl::teeStringEnd]
 if {[regexp {\[(WARNING|ERROR)[^\n]*} $sdc_messages found]} {
     error "views_timing: reading [file tail $view_sdc] gave: $found"
 }
-if {[info commands ::views_set_driving_cell] ne ""} {
-    rename set_driving_cell {}
-    rename ::views_set_driving_cell set_driving_cell
-}
-puts [format "%s %s: setup WNS %.3f, hold WNS %.3f" [file tail $view_sdc] $corner [worst_slack -max] [worst_slack -min]]
+puts [format "%s %s %s: setup WNS %.3f, hold WNS %.3f" [file tail $view_sdc] $mode $corner [worst_slack -max] [worst_slack -min]]
 
-# Each port's worst slack, and the early and late clock arrival at each reference register, for the comparison
-# with the model.
+# Each port's worst setup and hold slack for a rise and a fall at the port, and the early and late clock arrival
+# at each reference register, for the comparison with the model.
 proc ns {seconds} {
     format %.4f [sta::time_sta_ui $seconds]
 }
@@ -71,9 +70,6 @@ proc slack {value} {
 }
 set channel [open $port_timing w]
 puts $channel "# written by scripts/views_timing.tcl: [file tail $netlist], [file tail [spef_file $corner]], [file tail $view_sdc]"
-set sdc_channel [open $view_sdc]
-set sdc_text [read $sdc_channel]
-close $sdc_channel
 foreach {-> clock pin} [regexp -all -inline -- {-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $sdc_text] {
     set vertex [lindex [[get_pins $pin] vertices] 0]
     set early {}
@@ -114,13 +110,14 @@ while {[$pins has_next]} {
         }
         set timed [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     }
-    set times [expr {$timed ? [list [slack [get_property $pin slack_max]] [slack [get_property $pin slack_min]]] : {- -}}]
+    set times [lmap property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+        expr {$timed ? [slack [get_property $pin $property]] : "-"}
+    }]
     puts $channel [join [list port $port $direction {*}$times] \t]
 }
 $pins finish
 close $channel
 
-if {$liberty ne "none"} {
-    write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
-    puts "wrote $liberty"
-}
+file mkdir [file dirname $liberty]
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $liberty
+puts "wrote $liberty"
