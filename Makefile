@@ -55,10 +55,14 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl
 	$(call run_stage,route)
 
-$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_timing.tcl
 	$(call run_stage,eco)
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/7_eco.odb flow/finish.tcl
+# the database that finish reads, another one after a metal-only ECO
+FINISH_FROM := 7_eco
+export FINISH_FROM
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl
 	$(call run_stage,finish)
 
 $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.def ;
@@ -72,6 +76,43 @@ $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
 		$(foreach macro,$(MACROS),--gds $(KIT_DIR)/sg13g2_sram/gds/$(macro).gds) \
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/gds.log
+
+# Metal-only ECO: the edits of ECO_FILE on the routed layout in ECO_FROM, finished and streamed in ECO_DIR by the
+# rules above. The stage only reads ECO_FROM.
+ECO_FILE ?= eco/rehearsal.eco
+ECO_FROM ?= $(FLOW_DIR)
+ECO_DIR ?= build/eco
+# the flow folder that signoff/rehearsal.toml reads
+REHEARSAL_DIR := build/rehearsal
+
+.PHONY: metal-eco metal-eco-selftest rehearsal
+
+# the flow folder $(3) from the edits $(2) on the routed layout in $(1)
+define run_metal_eco
+	$(MAKE) FLOW_DIR=$(3) ECO_FROM=$(1) ECO_FILE=$(2) FINISH_FROM=8_metal_eco $(3)/final.def $(3)/$(DESIGN).gds
+endef
+
+metal-eco: $(ECO_FROM)/7_eco.odb
+	$(call run_metal_eco,$(ECO_FROM),$(ECO_FILE),$(ECO_DIR))
+
+$(FLOW_DIR)/8_metal_eco.odb: $(ECO_FROM)/7_eco.odb $(ECO_FILE) flow/metal_eco.tcl flow/eco_timing.tcl $(FLOW_SCRIPTS)
+	mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(ECO_FROM) ECO_DIR=$(FLOW_DIR) ECO_FILE=$(ECO_FILE) $(ROUTER) flow/metal_eco.tcl \
+		> $(FLOW_DIR)/logs/metal_eco.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/metal_eco.log; exit 1)
+	grep -E "^(cells added|router DRC|nets rerouted)" $(FLOW_DIR)/reports/metal_eco.rpt
+
+# A file of faulty edits on the layout with spares must stop the stage, with every fault listed.
+metal-eco-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl
+	mkdir -p build/metal_eco_selftest/logs
+	if FLOW_DIR=$(FLOW_DIR) ECO_DIR=build/metal_eco_selftest ECO_FILE=tests/cases/metal_eco/faults.eco \
+		$(ROUTER) flow/metal_eco.tcl > build/metal_eco_selftest/logs/metal_eco.log 2>&1; then \
+		echo "metal_eco passed faulty edits"; exit 1; fi
+	grep "^17 faults in the edits" build/metal_eco_selftest/reports/metal_eco.rpt
+
+# two spare inverters in series on one net of the release layout, judged against it
+rehearsal: $(FLOW_DIR)/final.def
+	$(call run_metal_eco,$(FLOW_DIR),eco/rehearsal.eco,$(REHEARSAL_DIR))
+	signoff run signoff/rehearsal.toml -j $(LAYOUT_CORES) --only frozen,equiv,timing --out build/signoff/rehearsal
 
 # timing checks of the project's own run side by side in CI, on two threads each
 TIMER_THREADS := 2

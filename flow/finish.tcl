@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set start 7_eco
+set start [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_eco"}]
 source flow/setup.tcl
 file mkdir $build_dir/reports
 
