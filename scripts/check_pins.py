@@ -97,6 +97,7 @@ def moved_copy(def_file, out_dir):
     moved = None
     with open(def_file) as source, open(copy, "w") as target:
         in_pins = False
+        signal = False
         for line in source:
             if line.startswith("PINS "):
                 in_pins = True
@@ -104,8 +105,10 @@ def moved_copy(def_file, out_dir):
                 if line.startswith(("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA")):
                     target.write(line)
                 continue
+            if re.match(r"^\s*- \S+ \+ NET", line):
+                signal = "+ SPECIAL" not in line
             placed = re.match(r"^(\s*\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) N ;)$", line.rstrip("\n"))
-            if placed and moved is None:
+            if placed and signal and moved is None:
                 moved = int(placed.group(2)) + 960, int(placed.group(3))
                 line = f"{placed.group(1)}{moved[0]} {moved[1]}{placed.group(4)}\n"
             target.write(line)
