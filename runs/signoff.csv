@@ -4,16 +4,16 @@ sagato_rcp,bench_dropped_words,0
 sagato_rcp,bench_release_latency_max,70
 sagato_rcp,bench_skid_high_water,87
 sagato_rcp,bench_words_per_kcycle,800
-sagato_rcp,cell_area_um2,2.12842e+06
+sagato_rcp,cell_area_um2,2.17154e+06
 sagato_rcp,core_area_um2,5.07497e+06
 sagato_rcp,die_area_um2,5.4626e+06
 sagato_rcp,excepted_endpoints,27722
 sagato_rcp,exceptions,8
-sagato_rcp,hold_slack_ns,0.059773
+sagato_rcp,hold_slack_ns,0.055559
 sagato_rcp,max_delays_ns,64
 sagato_rcp,period_ns,8
-sagato_rcp,power_mw,88.6222
-sagato_rcp,setup_slack_ns,0.375455
+sagato_rcp,power_mw,91.1043
+sagato_rcp,setup_slack_ns,0.378424
 sagato_rcp,synth_cells,128726
 sagato_rcp,timed_endpoints,79694
-sagato_rcp,wire_length_um,6.09394e+06
+sagato_rcp,wire_length_um,6.11861e+06
