@@ -9,15 +9,16 @@ above it belongs to the chip. Ports, registers and behaviour are given in the
 interface description and the specification.
 
 Layout figures come from the layout and the whole sign-off of
-``runs/signoff_3.rst`` (``make signoff`` from a clean clone of commit
-f556ce4), and the hand-off views from ``runs/views_1.rst``. Each figure names
+``runs/signoff_4.rst`` (``make signoff`` from a clean clone of commit
+14f5cca), the layout of release 1.1, and the hand-off views from
+``runs/views_2.rst``. Each figure names
 the run that made it and is given once in this document.
 
 
 Placement
 ---------
 
-.. list-table:: Outline (final DEF of ``runs/signoff_3.rst``)
+.. list-table:: Outline (final DEF of ``runs/signoff_4.rst``)
    :header-rows: 1
    :widths: 30 70
 
@@ -80,7 +81,8 @@ Surroundings
 The block needs no halo for its own sake. Its cells and its ring keep the
 margins of the outline table, but its signal wires run out to the pins on the
 outline and come within 1.8 um of it elsewhere (a Metal4 wire along the west
-edge in the final DEF of ``runs/signoff_3.rst``). Chip shapes outside the
+edge in the final DEF of ``runs/signoff_3.rst``, not measured again on the
+release 1.1 layout). Chip shapes outside the
 outline keep the spacing rules of the kit to it on Metal1 to Metal5. In front
 of each pin group the chip must leave free tracks on the layer of the pins,
 Metal2 below the south pins and Metal3 beside the west and east pins, so that
@@ -93,13 +95,20 @@ is the exception (Density and fill).
 Signal pins
 -----------
 
+The signal pins are fixed. The floorplan places each of them from
+``flow/pins.tsv``, which holds the pins of release 1.0 (commit 926f6a3), so a
+change of the netlist or an ECO leaves every pin where it is. The abstract LEF
+of release 1.1 and the one written from the release 1.0 layout both equal that
+file, shape for shape (``make views``, ``runs/views_2.rst``), so the two
+releases have the same signal pins.
+
 Each signal pin is a rectangle on the outline, 0.72 um deep. South pins are on
 Metal2 and 0.20 um wide. West and east pins are on Metal3 and 0.20 um high.
 Neighbouring pins are at least two tracks apart, 0.96 um on the south edge and
 0.84 um on the others. Positions are pin centres along the edge, in um from the
 origin, for R0. The north edge has no pins.
 
-.. list-table:: Pins by edge and layer (final DEF of ``runs/signoff_3.rst``)
+.. list-table:: Pins by edge and layer (final DEF of ``runs/signoff_4.rst``)
    :header-rows: 1
 
    * - Ports
@@ -171,7 +180,7 @@ Each input pin enters one cell, a buffer or a hold delay cell, except the
 byte-offset bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``, which are
 not read and connect to nothing. ``clk`` and ``aclk`` enter an
 ``sg13g2_buf_16`` and ``test_mode`` an ``sg13g2_buf_8``. Each output is driven
-by an ``sg13g2_buf_1``, except ``scan_out[13]`` by an ``sg13g2_buf_2``, so a
+by an ``sg13g2_buf_1``, so a
 long chip wire, such as the wire of the stream to the formatter across the die,
 needs a chip buffer near the pin. Sign-off timed the
 ports with an ``sg13g2_buf_4`` driving each input and 10 fF on each output.
@@ -186,7 +195,7 @@ straps of the two nets alternate every 37.8 um. Below them the straps feed the
 Metal1 rails of the rows, the horizontal sides of the ring on Metal5, and
 Metal5 straps across the SRAMs' Metal4 supply pins. None of these is a pin.
 
-.. list-table:: Supply pins (final DEF of ``runs/signoff_3.rst``)
+.. list-table:: Supply pins (final DEF of ``runs/signoff_4.rst``)
    :header-rows: 1
 
    * - Net
@@ -237,28 +246,28 @@ whole 3%, so no smaller share was set for it. It measured the block with every
 TopMetal1 pin shape held at the ideal supply over its full length, at the
 typical corner, with the power of the workload run.
 
-.. list-table:: Static IR drop (``runs/signoff_3.rst``)
+.. list-table:: Static IR drop (``runs/signoff_4.rst``)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - Power, workload run, typical corner, 1.2 V
-     - 88.6 mW, of which the SRAMs 9.3 mW, the clock network 19.3 mW and
+     - 91.1 mW, of which the SRAMs 9.3 mW, the clock network 20.5 mW and
        leakage 0.03 mW
      -
    * - Drop in the block, ideal supplies at its 39 TopMetal1 shapes
-     - 0.086% (1.04 mV)
-     - 0.090% (1.08 mV)
+     - 0.075% (0.90 mV)
+     - 0.080% (0.95 mV)
    * - Left for the chip, from its supply to the block pins
-     - 2.91%
-     - 2.91%
+     - 2.92%
+     - 2.92%
 
 The ideal supply along each strap is the main assumption of the block. At the
-power above, VDD carries about 74 mA (88.6 mW at 1.2 V), or about 2.0 mA for
+power above, VDD carries about 76 mA (91.1 mW at 1.2 V), or about 2.1 mA for
 each of its 37 straps. A strap is 1858.7 um long and has 17.7 ohm at 0.021 ohm
 per square. Fed at its two ends only, with its current spread evenly, a strap
-would drop ``I * R / 8``, about 4.4 mV (0.37%), at its middle. TopMetal2
+would drop ``I * R / 8``, about 4.5 mV (0.38%), at its middle. TopMetal2
 crossings every p um reduce this by the square of p over the strap length, to
 about 0.05 mV at p = 200 um. These are averages, and the drop near a busy
 region is higher.
@@ -281,45 +290,45 @@ the die centre, where its tree is built. The ``aclk`` trunk is padded so that
 its registers are clocked close to those of ``clk``. Both modes use the same
 tree.
 
-.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of ``runs/signoff_3.rst``)
+.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of ``runs/signoff_4.rst``)
    :header-rows: 1
 
    * - Registers
      - Slow, 1.08 V, 125 C
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
-   * - All on ``clk``
-     - 2.247 to 2.463, mean 2.364
-     - 1.473 to 1.618, mean 1.541
-     - 1.032 to 1.137, mean 1.072
+   * - All on ``clk``, spares included
+     - 2.316 to 2.556, mean 2.444
+     - 1.536 to 1.688, mean 1.615
+     - 1.077 to 1.197, mean 1.139
    * - All on ``aclk``
-     - 2.367 to 2.439, mean 2.387
-     - 1.533 to 1.574, mean 1.544
-     - 1.071 to 1.106, mean 1.083
+     - 2.498 to 2.562, mean 2.517
+     - 1.627 to 1.675, mean 1.639
+     - 1.141 to 1.188, mean 1.152
    * - ``rx_*`` ports
-     - 2.330 to 2.426
-     - 1.510 to 1.574
-     - 1.044 to 1.091
+     - 2.373 to 2.435
+     - 1.593 to 1.636
+     - 1.126 to 1.178
    * - ``trig_*`` ports
-     - 2.335 to 2.371
-     - 1.514 to 1.540
-     - 1.047 to 1.064
+     - 2.377 to 2.392
+     - 1.599 to 1.605
+     - 1.150 to 1.151
    * - ``afc_*`` ports
-     - 2.330 to 2.412
-     - 1.509 to 1.568
-     - 1.042 to 1.086
+     - 2.371 to 2.415
+     - 1.588 to 1.622
+     - 1.137 to 1.165
    * - ``m_axis_*`` ports
-     - 2.389 to 2.439
-     - 1.544 to 1.574
-     - 1.078 to 1.106
+     - 2.517 to 2.562
+     - 1.641 to 1.675
+     - 1.152 to 1.188
    * - ``s_axil_*`` ports
-     - 2.367 to 2.387
-     - 1.533 to 1.549
-     - 1.071 to 1.094
+     - 2.498 to 2.517
+     - 1.627 to 1.640
+     - 1.141 to 1.155
    * - ``scan_in``, ``scan_out`` ports
-     - 2.308 to 2.422
-     - 1.503 to 1.577
-     - 1.045 to 1.098
+     - 2.399 to 2.541
+     - 1.598 to 1.672
+     - 1.126 to 1.190
 
 The check extracts the wires once with the nominal rules of the kit and uses no
 derates. Sign-off timing adds 5% derates and the corners' RC, so its arrivals
@@ -335,8 +344,8 @@ path. It holds the clock-to-output or setup time of the chip register, its
 wire, and any clock skew between its register and the block port registers. The
 block share is the period less the budget and the setup uncertainty, and it
 already covers the spread of the block port registers about their mean, which
-at the slow corner is 73 ps on ``clk`` and 58 ps on ``aclk``
-(``runs/signoff_3.rst``).
+at the slow corner is 85 ps on ``clk`` and 51 ps on ``aclk``
+(``runs/signoff_4.rst``).
 
 .. list-table:: Budgets of the constraints, ``func`` mode
    :header-rows: 1
@@ -449,12 +458,12 @@ resets act directly on the flip-flops and are held high while shifting.
 Scan
 ----
 
-Every flip-flop, 13,843 in all, is on one of 16 scan chains, each within one
+Every flip-flop of the design, 13,843 in all, is on one of 16 scan chains, each within one
 clock domain. The chains were stitched by location after global placement, so
 their order follows the layout and is given only by the netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Chains (``make scan-sim``, final netlist of ``runs/signoff_3.rst``)
+.. list-table:: Chains (``make scan-sim``, final netlist of ``runs/signoff_4.rst``)
    :header-rows: 1
 
    * - Chains
@@ -475,14 +484,45 @@ are high, and ``clk`` and ``aclk`` run in phase at 40 ns (25 MHz). A full load
 takes as many shifts as the longest chain has flip-flops. ``scan_en`` selects
 the scan input of every flip-flop and opens every clock gate. In ``func``,
 ``scan_en`` and ``test_mode`` are 0. Sign-off timed ``scan_shift`` at all three
-corners, with a setup WNS of +27.579 ns at the slow corner
-(``runs/signoff_3.rst``). The scan shift check (``make scan-sim``) shifts a
+corners, with a setup WNS of +27.690 ns at the slow corner
+(``runs/signoff_4.rst``). The scan shift check (``make scan-sim``) shifts a
 pattern through all 16 chains of the final netlist and finds it whole at each
-``scan_out`` (``runs/signoff_3.rst``).
+``scan_out`` (``runs/signoff_4.rst``). The 240 spare flip-flops are on no
+chain (Spare cells).
 
 A capture cycle (``scan_en`` = 0, ``test_mode`` = 1) has no mode of its own in
 the constraints and was not signed off. The block comes with no test patterns,
 and its fault coverage was not measured.
+
+
+Spare cells
+-----------
+
+The block carries 120 groups of spare cells for logic fixes in the metal
+layers alone. Each group holds two ``sg13g2_sdfrbpq_1``, one
+``sg13g2_slgcp_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``,
+``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1`` and two ``sg13g2_inv_1``, with four ``sg13g2_tielo`` that
+hold every spare input low. Outputs are open. The spare flip-flops are clocked
+from the nearest leaf of the ``clk`` tree and held in reset, and the clock
+gate's clock is tied low. The 1,920 cells take 32,877 um2, 1.54% of the
+standard-cell area, and every point of the rows lies within 165 um of a spare
+of each kind, 156.6 um at the worst (``make check-spares``,
+``runs/signoff_4.rst``). The specification, Spare cells, gives the plan. The
+cells are named ``spare_gNNN_KIND`` and placed FIXED, the groups numbered from
+south-west to north-east, and the netlist and DEF list their places.
+
+A fix is written as an ECO file of ``take``, ``new_net``, ``cut`` and
+``connect`` lines and run by ``make metal-eco ECO_FILE=FILE`` on the routed
+layout. The stage connects existing cells only, frees the taken spares from
+their ties, destroys and reroutes the touched nets alone, and fails if any
+cell moved or changed. Its output goes through finish and the GDS like the
+main flow, so the hand-off views can be written again from it. A rehearsal
+put two spare inverters in series into one net of the release 1.1 layout: no
+cell moved, five nets were rerouted, and sign-off's frozen items (logic, base
+layers, pins, outline), equivalence and timing passed (``make rehearsal``,
+``runs/eco_rehearsal_1.rst``). A fix that only takes spares changes no base
+layer, so the masks from Metal1 upwards are the ones that change.
 
 
 Density and fill
@@ -492,7 +532,9 @@ The GDS holds no metal fill, and the rows are filled with filler cells of the
 kit only. Sign-off DRC ran the main deck of the kit (590 rules) without the
 density rules and without the extra rules of the kit, which the sign-off
 configuration leaves out as a release of over 10,000 cells does
-(``runs/signoff_3.rst``). Density over the block is therefore left to chip fill
+(``runs/signoff_4.rst``). A run of the whole deck with its extra rules on the
+release 1.1 layout had given no verdict when it was stopped after 5 h 15 min
+(``runs/full_deck_1.rst``). Density over the block is therefore left to chip fill
 on every layer. The density rules of the kit are global for every metal, and
 also apply to each 800 x 800 um window for Activ and Metal1 to Metal5, of which
 the block holds several. On TopMetal1 the straps, two in each strap pitch,
@@ -501,9 +543,9 @@ on TopMetal1, over the block or elsewhere on the die, must make up the
 difference.
 
 Fill inside the outline adds capacitance that the block extraction did not see.
-The smallest slacks of the block are +0.375 ns for setup at the slow corner in
-``func`` and +0.060 ns for hold at the fast corner in both modes
-(``runs/signoff_3.rst``), and the filled layout must be extracted and timed
+The smallest slacks of the block are +0.378 ns for setup at the slow corner in
+``func`` and +0.056 ns for hold at the fast corner in both modes
+(``runs/signoff_4.rst``), and the filled layout must be extracted and timed
 against them.
 
 
@@ -549,7 +591,7 @@ figures rest on a typical-only or abstract SRAM view and are estimates:
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views`` (``runs/views_1.rst``).
+``make views`` builds the views into ``build/views`` (``runs/views_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -568,21 +610,14 @@ Hand-off views
      - Any obstruction on TopMetal1, so the gaps between the straps are open to
        a router (Surroundings). The Metal5 ring and straps appear only as
        obstruction.
-   * - Liberty, slow, typical and fast
-     - The ports' timing at one corner each, written in its own session from an
-       SDC without ``set_driving_cell``, so that no assumed driver is counted
-       into its arcs and the drivers of the chip set the input slews. The
-       ``rst_n`` and ``aresetn`` arcs include the clock tree latency (2.32 ns
-       at the slow corner, ``runs/views_1.rst``), which
-       ``-ignore_clock_latency`` at the top cannot take out.
+   * - Liberty, ``func`` and ``scan_shift``, slow, typical and fast
+     - The ports' timing in one mode at one corner each, written in its own
+       session from an SDC without ``set_driving_cell``, and corrected against
+       the flat block so that no check is more than 10 ps optimistic or 0.10
+       ns pessimistic (Timing models).
      - The paths inside the block, and the alignment of ``clk`` and ``aclk`` at
-       the pins, which the chip must hold (Clocks). The SDC's 5% derates.
-       Without them the input setup and hold checks are optimistic by up to
-       0.40 ns at the slow corner, 0.24 ns at typical and 0.15 ns at fast
-       (``runs/views_1.rst``). A top must keep that margin at the block's
-       inputs or time the ports flat with the netlist and SPEF. Every mode but
-       ``func`` (``scan_en`` and ``test_mode`` at 0), and power, noise and
-       crosstalk figures.
+       the pins, which the chip must hold (Clocks). Power, noise and crosstalk
+       figures. A capture cycle (``scan_en`` = 0, ``test_mode`` = 1).
    * - Final netlist
      - The routed netlist, with scan, the clock tree, repair and hold buffers
        and filler cells. The SRAMs are macros of the kit.
@@ -597,13 +632,48 @@ Hand-off views
      - Clocks, case analysis, uncertainty, derates, the port budgets of the
        constraints, and the driver and load that sign-off assumed at the ports.
        It reads without the sign-off tool's helper file. Each port budget
-       counts from the clock pin of one ``clk`` or ``aclk`` register, chosen
-       once for all three corners by the sign-off helper's mean-arrival rule
-       while the views were written, so the SDC is read with the final
-       netlist and its SPEF.
+       counts from the clock pin of one ``clk`` or ``aclk`` register, the one
+       nearest the mean arrival of its clock's registers over the three
+       corners, chosen by ``scripts/views_sdc.tcl``, so the SDC is read with
+       the final netlist and its SPEF.
      - The constraints of the layout flow, in which ``scan_en`` and
        ``test_mode`` are left free.
 
+
+Timing models
+~~~~~~~~~~~~~
+
+``make views`` writes a Liberty model of the ports for each mode (``func`` and
+``scan_shift``) at the slow, typical and fast corners, such as
+``sagato_rcp_scan_shift_fast.lib``. Each is written in its own session from
+the mode's SDC without ``set_driving_cell``. The raw model leaves out the
+SDC's 5% derates, which a top cannot add to a check arc, so it is timed under
+a top of wires only with the same SDC and compared with the flat block
+(netlist and SPEF) at the same corner, port by port, for setup and hold and
+for a rising and a falling transition. Every setup, hold and reset arc is then
+moved by its difference plus 20 ps, so the model's slack lies 20 ps below the
+block's. A clock-to-output arc carries both the setup and the hold arrival, so
+it is moved to split the two differences evenly and matches the block without
+an allowance. The models' comment names the raw model and the table of
+differences that they were generated from. ``make views`` fails if any check
+of a written model is more than 10 ps optimistic or 0.10 ns pessimistic
+against the block, and it measures the margins again on every layout
+(``runs/views_2.rst``).
+
+The ``rst_n`` and ``aresetn`` arcs hold the reset path and the recovery time,
+without the clock latency of the block. A chip that bounds the two resets with
+``set_max_delay -ignore_clock_latency``, as the block's SDC does, gets the
+block's slack less 20 ps. A chip that times them against the clock at the
+block's pin gets them pessimistic by the block's clock latency, 2.4 to 2.7 ns
+at the slow corner.
+
+The margins hold for the environment of the SDC: an ideal transition at each
+input and 10 fF on each output. The check arcs are single values, taken at an
+ideal input transition. The clock-to-output tables keep the slope of the
+output buffer's own table, and from 20 to 100 fF their delay is 0.027 ns longer
+than the flat block's (measured on the release 1.0 layout,
+``runs/views_2.rst``), so a chip that loads an output
+well above 10 fF must keep that much hold margin at it, or time the port flat.
 
 Known limits
 ------------

@@ -845,7 +845,8 @@ is 2860 x 1910 um (5.463 mm2), and its core on the site and row grid is
    * - Routed utilization
      - 65.9% (cells 2.090 mm2, SRAMs 1.256 mm2), ``runs/outline_66.rst``;
        66.4% (3.372 mm2 in all) with the commit register and block set,
-       ``runs/signoff_3.rst``
+       ``runs/signoff_3.rst``;
+       67.3% (3.415 mm2) with the spare cells, ``runs/signoff_4.rst``
 
 Floorplan
 ~~~~~~~~~
@@ -892,3 +893,112 @@ own, so an SRAM is clocked with the flip-flops that capture its read data.
 Clock gates sit with the registers that they drive. Scan uses 16 chains, 15 on
 ``clk`` and one on ``aclk``, stitched by location, and no chain ends on the
 first stage of a synchronizer.
+
+Pins
+~~~~
+
+The signal pins are fixed. ``flow/pins.tsv`` gives the layer, rectangle, edge
+and order of each of the 323 signal pins, taken from the final DEF of release
+1.0 (commit 926f6a3) by ``scripts/write_pin_file.py``. The floorplan places
+every pin from that file alone and stops on a port that the file lacks or an
+entry that names no port, so a netlist change moves no pin. ``make
+check-pins`` compares the pins of the final DEF with the file, shape for shape.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix after tape-out be made in the metal layers alone.
+They stand in groups of 16 cells, each group 33.6 x 11.34 um over three rows.
+The mix follows the cell report of synthesis. Its two most used gates are
+``sg13g2_a22oi_1`` (15,894) and ``sg13g2_o21ai_1`` (13,432), followed by the
+inverter, the 2-input NAND and NOR and ``sg13g2_xnor2_1``. Two scan flip-flops
+with reset of the design's own kind, one clock gate of the kind that the RTL
+instantiates, a buffer and a 2:1 mux complete it.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 127.01
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 30.84
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 18.14
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.52
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 10.85
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 9.07
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.07
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - 14.52
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.89
+   * - ``sg13g2_tielo``
+     - 4
+     - 29.03
+   * - Group
+     - 16
+     - 273.97
+
+Every input of a spare is tied low through the group's tie cells, at most
+eight inputs on each, as the Liberty fanout limit allows. The flip-flops are
+therefore held in reset. Their clock pins are on ``clk``, so the tree builder
+puts each on its nearest leaf. A flip-flop taken by an ECO then needs no new
+clock wire and keeps the skew and hold that sign-off measured. The clock
+gate's clock pin is tied low instead, because a gate with no loads would only
+be an empty branch of the tree, and a gate taken by an ECO needs a branch of
+its own anyway. Outputs are left open. The spares are left off the scan
+chains.
+
+The reach of a group sets its pitch. An inserted gate adds up to two nets of
+the length between its logic and the group. At the slow corner, 165 um of
+wire (28.6 fF at the platform's 0.173 fF/um) driven by an ``sg13g2_inv_1``
+adds about 0.17 ns to a net, and its resistance adds about 5 ps more. Two
+such nets take 0.35 ns, or 4% of the ``clk`` period. In the routed layout of
+``runs/signoff_4.rst``, 10 of the 39,849 setup endpoints have less than 0.5 ns
+of slack at the slow corner and 790 less than 1 ns (the flow's own
+extraction), so most paths can take such a change. The groups therefore stand on a checkerboard lattice of
+150 um pitch, so that no point of the rows is more than 151 um from the centre
+of a group. No cell of a group lies more than 12.2 um from its centre, which
+puts every point of the rows within 165 um of a spare of each kind. That
+figure is the bound of ``make check-spares``. The lattice points over the
+SRAMs move to the nearest free place, groups are added where a row is still
+out of reach, and groups that the others make redundant are taken out again.
+Of 25 phases of the lattice, the flow keeps the one that needs the fewest
+groups.
+
+.. list-table:: Spare cells of the layout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 120
+   * - Cells
+     - 1,920, of which 480 ties
+   * - Area
+     - 32,877 um2, 1.54% of the standard cells (2.139 mm2)
+   * - Largest distance from the rows
+     - 150.1 um (``sg13g2_sdfrbpq_1``) to 156.6 um (``sg13g2_slgcp_1``)
+
+The spares are created by ``flow/spares.tcl`` before global placement, placed
+FIXED and named with the prefix ``spare_``. Their ties, gates and tie nets are
+marked dont_touch, so that no repair or buffering reaches them. The
+flip-flops are not, because the tree builder refuses a dont_touch sink. Their
+fixed places and tied inputs keep them out of every repair. The scan stitching
+and the clock gate placement pass over the prefix.

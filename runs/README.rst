@@ -135,3 +135,48 @@ Each run has its record beside this file.
      - 0
      - 0
      - 2.128
+   * - `signoff_4 <signoff_4.rst>`_
+     - 14f5cca
+     - make signoff from a clean clone, fixed pins and 120 spare groups, SIGNOFF PASS
+     - +0.378 (sign-off)
+     - 0
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0
+     - 2.172
+   * - `views_2 <views_2.rst>`_
+     - a2f65eb
+     - hand-off views of ``signoff_4``, both modes, margins against the flat block
+     - +0.378 (view SDC)
+     - 0
+     - +0.055 (view SDC, fast)
+     -
+     -
+     -
+   * - `eco_rehearsal_1 <eco_rehearsal_1.rst>`_
+     - a125d82
+     - metal-only ECO on the ``signoff_4`` layout, frozen, equiv and timing
+     - +0.378 (sign-off)
+     - 0
+     - +0.056 (sign-off, fast)
+     -
+     - 0 (router)
+     - 2.172
+   * - `release_1_1 <release_1_1.rst>`_
+     - 9dda564
+     - make signoff --release from a clean clone, SIGNOFF PASS
+     - +0.378 (sign-off)
+     - 0
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0
+     - 2.172
+   * - `full_deck_1 <full_deck_1.rst>`_
+     - 14f5cca layout
+     - the kit's DRC deck with extra rules, no verdict when stopped
+     -
+     -
+     -
+     -
+     - 0 in the main deck
+     -
