@@ -9,7 +9,7 @@ configuration only in leaving ``[decks]`` at the default, so the kit's extra
 rules run with the main deck.
 
 The run started at 05:41 and had not ended when the session stopped, after
-about 5 h 15 min. Sign-off gave no verdict, so this run is not a pass.
+about 5 h 10 min. Sign-off gave no verdict, so this run is not a pass.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ about 5 h 15 min. Sign-off gave no verdict, so this run is not a pass.
    * - extra rules (``sg13g2_maximal.drc``, one thread, flat)
      - not reported
      - not reported
-     - still running, about 4 h 50 min of CPU time
+     - still running, about 4 h 40 min of CPU time
 
 The main deck's 590 rule categories gave no marker, as in the whole sign-off.
 The extra rules ran in one KLayout process on one thread with a flat run mode,
