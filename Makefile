@@ -352,11 +352,12 @@ define run_view
 		> $(VIEWS_DIR)/logs/$(1).log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1)
 endef
 
-# mode, corner, Liberty, report, table of differences, limits ("none" to measure only) and, if not the block's, LEF
+# mode, corner, Liberty, report, table of differences, limits ("none" to measure only), if not the block's, LEF,
+# and, if not the views' work folder, the folder of the model SDC and the flat block's port timing
 define compare_view
 	VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LEF=$(or $(7),$(VIEWS_DIR)/$(DESIGN).lef) VIEWS_LIBERTY=$(3) \
-	VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SDC=$(VIEWS_DIR)/work/model_$(1).sdc \
-	VIEWS_PORT_TIMING=$(VIEWS_DIR)/work/ports_$(1)_$(2).tsv VIEWS_WORK=$(dir $(4))work VIEWS_REPORT=$(4) \
+	VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SDC=$(or $(8),$(VIEWS_DIR)/work)/model_$(1).sdc \
+	VIEWS_PORT_TIMING=$(or $(8),$(VIEWS_DIR)/work)/ports_$(1)_$(2).tsv VIEWS_WORK=$(dir $(4))work VIEWS_REPORT=$(4) \
 	VIEWS_DIFFERENCES=$(5) VIEWS_LIMITS="$(6)"
 endef
 
@@ -398,6 +399,39 @@ views: $(VIEWS_SCRIPTS)
 	done; done
 	grep -h "WNS" $(VIEWS_DIR)/logs/sdc_*.log $(VIEWS_DIR)/logs/timing_*.log
 	ls -l $(VIEWS_DIR)
+
+# The hand-off models against the flat block at output loads other than the SDC's 10 fF, both modes, every corner.
+# Each load is timed in sessions of its own: after a set_load on an output port, the timer keeps the driver's
+# earlier delay for the rest of a session. VIEWS_LOADS_LIBS names the folder of the models under test and
+# VIEWS_LOADS_DIR that of the results.
+VIEWS_LOADS := 0 0.020 0.100
+VIEWS_LOADS_LIBS ?= $(VIEWS_DIR)
+VIEWS_LOADS_DIR ?= $(VIEWS_DIR)/loads
+.PHONY: views-loads
+views-loads:
+	for file in $(DESIGN).v $(DESIGN).lef work/model_func.sdc work/model_scan_shift.sdc; do \
+		test -s $(VIEWS_DIR)/$$file || { echo "views-loads: $(VIEWS_DIR)/$$file is missing, run make views"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_LOADS_DIR)
+	for load in $(VIEWS_LOADS); do \
+		folder=$(VIEWS_LOADS_DIR)/$$load; mkdir -p $$folder/raw; \
+		for mode in $(MODES); do \
+			sed 's/^set_load 0\.010 \[all_outputs\]$$/set_load '$$load' [all_outputs]/' $(VIEWS_DIR)/work/model_$$mode.sdc \
+				> $$folder/model_$$mode.sdc; \
+			grep -qxF "set_load $$load [all_outputs]" $$folder/model_$$mode.sdc \
+				|| { echo "views-loads: model_$$mode.sdc has no 10 fF output load to replace"; exit 1; }; \
+		done; \
+		pids=""; for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+			( $(call run_view,$(notdir $(VIEWS_LOADS_DIR))_$${load}_timing_$${mode}_$$corner,THREADS=1 VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SDC=$$folder/model_$$mode.sdc \
+				VIEWS_LIBERTY=$$folder/raw/$(DESIGN)_$${mode}_$$corner.lib \
+				VIEWS_PORT_TIMING=$$folder/ports_$${mode}_$$corner.tsv,$(TIMER) scripts/views_timing.tcl) \
+			&& $(call run_view,$(notdir $(VIEWS_LOADS_DIR))_$${load}_compare_$${mode}_$$corner,$(call compare_view,$${mode},$${corner},$(VIEWS_LOADS_LIBS)/$(DESIGN)_$${mode}_$$corner.lib,$$folder/compare_$${mode}_$$corner.txt,$$folder/differences_$${mode}_$$corner.tsv,$(VIEWS_OPTIMISM) $(VIEWS_PESSIMISM),,$$folder),$(TIMER) scripts/compare_views.tcl) ) \
+			& pids="$$pids $$!"; \
+		done; done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+		for report in $$folder/compare_*.txt; do echo "$$load pF: $$(tail -n1 $$report)"; done; \
+		test $$status = 0 || exit 1; \
+	done
 
 # An empty Liberty, one whose cell has lost its setup arcs, a LEF with TopMetal1 blocked, a model without its
 # margins (optimistic) and one with too large an allowance (pessimistic) must each fail the read-back.
