@@ -667,13 +667,14 @@ block's slack less 20 ps. A chip that times them against the clock at the
 block's pin gets them pessimistic by the block's clock latency, 2.4 to 2.7 ns
 at the slow corner.
 
-The margins hold for the environment of the SDC: an ideal transition at each
-input and 10 fF on each output. The check arcs are single values, taken at an
-ideal input transition. The clock-to-output tables keep the slope of the
-output buffer's own table, and from 20 to 100 fF their delay is 0.027 ns longer
-than the flat block's (measured on the release 1.0 layout,
-``runs/views_2.rst``), so a chip that loads an output
-well above 10 fF must keep that much hold margin at it, or time the port flat.
+The margins are measured in the environment of the SDC: an ideal transition
+at each input and 10 fF on each output. The check arcs are single values,
+taken at an ideal input transition. The clock-to-output tables keep the slope
+of the output buffer's own table: with 0, 20 and 100 fF on every output, each
+model stays within the bar at every corner in both modes, output setup at
+most 0.0039 ns optimistic and output hold at most 0.0007 ns
+(``make views-loads``, ``runs/views_3.rst``). Loads above 100 fF were not
+compared.
 
 Known limits
 ------------

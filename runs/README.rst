@@ -153,6 +153,15 @@ Each run has its record beside this file.
      -
      -
      -
+   * - `views_3 <views_3.rst>`_
+     - d045df4
+     - the ``views_2`` models at 0, 20 and 100 fF on the outputs
+     -
+     -
+     -
+     -
+     -
+     -
    * - `eco_rehearsal_1 <eco_rehearsal_1.rst>`_
      - a125d82
      - metal-only ECO on the ``signoff_4`` layout, frozen, equiv and timing

@@ -1,6 +1,13 @@
 Timing models of both modes, with measured margins
 ==================================================
 
+.. note::
+
+   ``views_3.rst`` corrects the output-load findings below ("Cause", "What the
+   views leave out", "Not checked"): they came from sessions that changed the
+   output load between reports, in which the timer keeps stale driver delays.
+   Timed afresh, the models stay within the bar at 0, 20 and 100 fF.
+
 ``make views`` on the release 1.1 layout (the layout of ``signoff_4.rst``,
 final DEF sha256 b07a623f...) wrote every view into ``build/views`` in 30
 minutes on two threads, beside a whole sign-off run, the sessions of the two
