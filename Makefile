@@ -110,8 +110,15 @@ metal-eco-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl
 	grep "^17 faults in the edits" build/metal_eco_selftest/reports/metal_eco.rpt
 
 # two spare inverters in series on one net of the release layout, judged against it
+# The spare check passes with the ECO file and fails without it, on the spares that the ECO took.
 rehearsal: $(FLOW_DIR)/final.def
 	$(call run_metal_eco,$(FLOW_DIR),eco/rehearsal.eco,$(REHEARSAL_DIR))
+	python3 scripts/check_spares.py --eco eco/rehearsal.eco $(REHEARSAL_DIR)/final.def \
+		> $(REHEARSAL_DIR)/logs/check_spares.log 2>&1 || (grep "^FAIL" $(REHEARSAL_DIR)/logs/check_spares.log; exit 1)
+	grep "^NOTE\|^check_spares:" $(REHEARSAL_DIR)/logs/check_spares.log
+	if python3 scripts/check_spares.py $(REHEARSAL_DIR)/final.def > $(REHEARSAL_DIR)/logs/check_spares_no_eco.log 2>&1; \
+		then echo "check_spares passed the rehearsal layout without its ECO file"; exit 1; fi
+	grep -m1 "^FAIL spare_g097_inv0 output Y is on net" $(REHEARSAL_DIR)/logs/check_spares_no_eco.log
 	signoff run signoff/rehearsal.toml -j $(LAYOUT_CORES) --only frozen,equiv,timing --out build/signoff/rehearsal
 
 # timing checks of the project's own run side by side in CI, on two threads each

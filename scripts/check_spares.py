@@ -73,6 +73,28 @@ def read_settings(path):
     return plan
 
 
+ECO_STATEMENTS = {"take": 1, "new_net": 1, "cut": 3, "connect": 3}
+
+
+def read_eco(path):
+    # The spares that a metal-only ECO file takes; its other statements are the ECO stage's to check.
+    if not os.path.isfile(path):
+        raise Unreadable(f"no ECO file {path}")
+    taken = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if ECO_STATEMENTS.get(words[0]) != len(words) - 1:
+                raise Unreadable(f"{path} line {number}: unparsed statement '{line.strip()[:80]}'")
+            if words[0] == "take":
+                taken.append(words[1])
+    if not taken:
+        raise Unreadable(f"{path} takes no spare")
+    return taken
+
+
 def read_lef(path):
     cells, sites = {}, {}
     name = site = pin = None
@@ -321,16 +343,25 @@ def cell_box(spare, cells, dbu):
     return x / dbu, y / dbu, x / dbu + width, y / dbu + height
 
 
-def check(layout, plan, cells, clock_prefix, step):
+def check(layout, plan, cells, clock_prefix, step, taken=()):
     faults = list(layout["faults"])
     report = []
     prefix, mix, tie = plan["prefix"], plan["mix"], plan["tie"]
     dbu = layout["dbu"]
     spares = layout["spares"]
-    result = {"faults": faults, "report": report, "groups": {}, "kinds": {}}
+    result = {"faults": faults, "report": report, "groups": {}, "kinds": {}, "taken": sorted(set(taken)),
+              "notes": []}
     if not spares:
         faults.append(f"no spare cells (no component named {prefix}*)")
         return result
+    # Spares taken by a metal-only ECO keep their name, master and place; their pins may be on any net, and they
+    # no longer count towards the reach from the rows.
+    for name in result["taken"]:
+        if name not in spares:
+            faults.append(f"the ECO takes {name}, which is not a spare of the layout")
+    taken = set(result["taken"]) & set(spares)
+    if taken:
+        report.append(f"{len(taken)} spares taken by the ECO: {' '.join(sorted(taken))}")
     if not layout["rows"]:
         faults.append("the layout has no rows")
         return result
@@ -383,7 +414,7 @@ def check(layout, plan, cells, clock_prefix, step):
         else:
             report.append(f"  {group:<8}{'-':>10}{'-':>10}{len(members):>7}")
 
-    connection_faults, notes = check_connections(layout, plan, cells, clock_prefix)
+    connection_faults, notes = check_connections(layout, plan, cells, clock_prefix, taken)
     faults += connection_faults
     report += notes
 
@@ -395,7 +426,8 @@ def check(layout, plan, cells, clock_prefix, step):
     report.append(f"  {'master':<20}{'count':>6}  {'largest':>8}  {'at x, y':<18}  nearest  (kinds)")
     for master in sorted(set(mix.values())):
         names = [name for name, spare in spares.items()
-                 if spare.get("kind") in mix and spare["master"] == master and spare["location"]]
+                 if spare.get("kind") in mix and spare["master"] == master and spare["location"]
+                 and name not in taken]
         entries = " ".join(kind for kind in mix if mix[kind] == master)
         if not names:
             faults.append(f"{master}: no placed spare of this kind ({entries})")
@@ -410,8 +442,13 @@ def check(layout, plan, cells, clock_prefix, step):
         report.append(f"  {master:<20}{len(names):>6}  {distance[worst]:>8.1f}  "
                       f"{point[0]:>7.1f}, {point[1]:>7.1f}  {nearest}  ({entries})")
         if distance[worst] > plan["reach"]:
-            faults.append(f"{master}: largest distance {distance[worst]:.1f} um at ({point[0]:.1f}, {point[1]:.1f}) "
-                          f"exceeds spare_reach {plan['reach']:g} um")
+            message = (f"{master}: largest distance {distance[worst]:.1f} um at ({point[0]:.1f}, {point[1]:.1f}) "
+                       f"exceeds spare_reach {plan['reach']:g} um")
+            if taken:
+                # the plan's bound holds for the layout as built; an ECO that takes spares opens holes by design
+                result["notes"].append(message + f" once the ECO has taken {len(taken)} spares")
+            else:
+                faults.append(message)
 
     # area against the standard cells, fill and decap (class CORE SPACER) and the SRAMs left out
     spare_area = sum(cells[spare["master"]]["size"][0] * cells[spare["master"]]["size"][1]
@@ -436,7 +473,7 @@ def check(layout, plan, cells, clock_prefix, step):
     return result
 
 
-def check_connections(layout, plan, cells, clock_prefix):
+def check_connections(layout, plan, cells, clock_prefix, taken):
     faults = []
     spares, nets = layout["spares"], layout["nets"]
     pin_net = {}
@@ -461,7 +498,7 @@ def check_connections(layout, plan, cells, clock_prefix):
     tie_group = {}
     for net, pairs in nets.items():
         drivers = [instance for instance, pin in pairs
-                   if spares.get(instance, {}).get("kind") == "tie"
+                   if spares.get(instance, {}).get("kind") == "tie" and instance not in taken
                    and cells.get(spares[instance]["master"], {"pins": {}})["pins"].get(pin, {}).get("direction")
                    == "OUTPUT"]
         outside = [f"{instance}/{pin}" for instance, pin in pairs if instance not in spares]
@@ -472,7 +509,7 @@ def check_connections(layout, plan, cells, clock_prefix):
 
     for name in sorted(spares):
         spare = spares[name]
-        if "kind" not in spare or spare["master"] not in cells:
+        if "kind" not in spare or spare["master"] not in cells or name in taken:
             continue
         cell = cells[spare["master"]]
         for pin in sorted(pin for instance, pin in pin_net if instance == name and pin not in cell["pins"]):
@@ -636,11 +673,16 @@ def main():
     parser.add_argument("--clock-net-prefix", help="the spare flops' CLK net must match this (glob characters "
                         "allowed); without it, the net must also clock a flop of the design")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the row points, um")
+    parser.add_argument("--eco", action="append", default=[], metavar="FILE",
+                        help="a metal-only ECO file applied to the layout: the spares that it takes may be "
+                        "connected, and the reach is reported without them")
     parser.add_argument("--selftest", action="store_true", help="check broken copies, which must fail")
     parser.add_argument("--out", help="folder of the selftest copies")
     args = parser.parse_args()
     if args.selftest and not args.out:
         parser.error("--selftest needs --out")
+    if args.selftest and args.eco:
+        parser.error("--selftest works on a layout without ECO")
 
     start = time.time()
     try:
@@ -650,12 +692,15 @@ def main():
         layout["sites"] = sites
         print(f"check_spares: {args.def_file} read in {time.time() - start:.1f} s, plan {plan['prefix']}*, "
               f"spare_reach {plan['reach']:g} um, {len(plan['mix'])} kinds, tie {plan['tie']}")
-        result = check(layout, plan, cells, args.clock_net_prefix, args.step)
+        taken = [name for path in args.eco for name in read_eco(path)]
+        result = check(layout, plan, cells, args.clock_net_prefix, args.step, taken)
     except (Unreadable, StopIteration, OSError, ValueError, IndexError) as error:
         print(f"check_spares: FAIL, {str(error) or 'the DEF ends inside a statement'}")
         return 1
     for line in result["report"]:
         print(line)
+    for note in result["notes"]:
+        print(f"NOTE {note}")
     for fault in result["faults"][:FAULTS_SHOWN]:
         print(f"FAIL {fault}")
     if len(result["faults"]) > FAULTS_SHOWN:
@@ -672,8 +717,10 @@ def main():
         print(f"check_spares: FAIL, {len(faults)} faults, {len(result['groups'])} groups, first: {faults[0]}")
         return 1
     worst = max(result["kinds"], key=lambda master: result["kinds"][master]["largest"])
-    print(f"check_spares: PASS, {len(result['groups'])} groups, {result['count']} cells, largest distance "
-          f"{result['kinds'][worst]['largest']:.1f} um of {plan['reach']:g} ({worst}), "
+    eco = f", {len(result['taken'])} taken by the ECO" if result["taken"] else ""
+    bound = f"bound {plan['reach']:g} before the ECO" if result["taken"] else f"of {plan['reach']:g}"
+    print(f"check_spares: PASS, {len(result['groups'])} groups, {result['count']} cells{eco}, largest distance "
+          f"{result['kinds'][worst]['largest']:.1f} um {bound} ({worst}), "
           f"{result['share']:.2f}% of the standard-cell area")
     return 0
 
