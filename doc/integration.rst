@@ -522,7 +522,9 @@ put two spare inverters in series into one net of the release 1.1 layout: no
 cell moved, five nets were rerouted, and sign-off's frozen items (logic, base
 layers, pins, outline), equivalence and timing passed (``make rehearsal``,
 ``runs/eco_rehearsal_1.rst``). A fix that only takes spares changes no base
-layer, so the masks from Metal1 upwards are the ones that change.
+layer, so the masks from Metal1 upwards are the ones that change. On the
+patched layout, ``python3 scripts/check_spares.py --eco FILE build/eco/final.def``
+checks the spares left and reports how far the rows now lie from each kind.
 
 
 Density and fill

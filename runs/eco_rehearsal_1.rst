@@ -99,6 +99,30 @@ run took 1,033 s on four jobs.
 stage on the same layout, and it stopped with all 17 faults listed and wrote
 nothing (26 s).
 
+Spare check on the rehearsal layout
+-----------------------------------
+
+Later, at commit 76be3df, ``scripts/check_spares.py`` learnt the ECO file:
+with ``--eco eco/rehearsal.eco`` the two spares that the file takes may be
+connected, and the reach is reported without them. ``make rehearsal`` now runs
+it on the rehearsal layout after the stage. The stage, built again from the
+same layout, gave the same report (cells added, removed, resized and moved 0,
+nets rerouted 5, router DRC 0), and the check gave:
+
+.. code-block:: text
+
+   2 spares taken by the ECO: spare_g097_inv0 spare_g097_inv1
+   NOTE sg13g2_inv_1: largest distance 215.1 um at (126.3, 1525.2) exceeds spare_reach 165 um once the ECO has taken 2 spares
+   check_spares: PASS, 120 groups, 1920 cells, 2 taken by the ECO, largest distance 215.1 um bound 165 before the ECO (sg13g2_inv_1), 1.54% of the standard-cell area
+
+Without the ECO file the same layout fails, on the four pins of the two
+spares (``spare_g097_inv0 output Y is on net eco_rehearsal_inverted`` first
+among them), and an ECO file that takes a spare missing from the layout, or
+holds an unparsed line, fails too. With both inverters of group g097 taken,
+the rows' farthest point from an inverter lies 215.1 um from one, over the
+plan's bound of 165 um, which binds the layout as built, so the check reports
+it as a note. The sign-off part of ``make rehearsal`` was not run again.
+
 Not run
 -------
 
