@@ -534,9 +534,9 @@ The GDS holds no metal fill, and the rows are filled with filler cells of the
 kit only. Sign-off DRC ran the main deck of the kit (590 rules) without the
 density rules and without the extra rules of the kit, which the sign-off
 configuration leaves out as a release of over 10,000 cells does
-(``runs/signoff_4.rst``). A run of the whole deck with its extra rules on the
-release 1.1 layout had given no verdict when it was stopped after about 5 h 10 min
-(``runs/full_deck_1.rst``). Density over the block is therefore left to chip fill
+(``runs/signoff_4.rst``). A run of the whole deck with its extra rules, 862
+rules in all, on the release 1.1 layout gave no marker (``runs/full_deck_2.rst``).
+Density was not checked in either, so density over the block is left to chip fill
 on every layer. The density rules of the kit are global for every metal, and
 also apply to each 800 x 800 um window for Activ and Metal1 to Metal5, of which
 the block holds several. On TopMetal1 the straps, two in each strap pitch,

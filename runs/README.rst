@@ -189,3 +189,12 @@ Each run has its record beside this file.
      -
      - 0 in the main deck
      -
+   * - `full_deck_2 <full_deck_2.rst>`_
+     - 14f5cca layout
+     - the kit's DRC deck with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0 of 862 rules
+     -

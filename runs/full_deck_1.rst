@@ -1,6 +1,11 @@
 The kit's whole DRC deck on the release 1.1 layout
 ==================================================
 
+.. note::
+
+   ``full_deck_2.rst`` ran the same configuration on the same layout to the
+   end, with a later version of sign-off: 862 rules, no marker.
+
 ``signoff run signoff/full_deck.toml --only drc -j 2`` with its own ``--out``,
 on a copy of the layout of ``signoff_4.rst`` (final DEF sha256 b07a623f...,
 the same file that the release 1.1 run built; ``strmcmp`` found its GDS equal
