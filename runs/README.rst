@@ -128,7 +128,7 @@ Each run has its record beside this file.
      -
    * - `release_1_0 <release_1_0.rst>`_
      - 926f6a3
-     - make signoff --release from a clean clone, SIGNOFF PASS
+     - make signoff --release from a clean clone, SIGNOFF PASS (twice; the second alone, every own check passing)
      - +0.375 (sign-off)
      - 0
      - +0.060 (sign-off, fast)

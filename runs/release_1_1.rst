@@ -100,3 +100,25 @@ From release 1.0
    * - Timing models
      - ``func`` only, up to 0.40 ns optimistic
      - both modes, +0.0002 to -0.0201 ns (``views_2.rst``)
+
+Second release run, alone
+-------------------------
+
+The same command from a fresh clean clone of 9dda564 into an empty build
+folder, with nothing else on the machine and sign-off 1.6d, ended with make's
+exit status 0 in 6,118 s (1 h 42 min). Every check of the project's own
+passed with its self-test, the equivalence proof included (``EQUIVALENCE
+PASS``, 188 s), and sign-off gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 569 s
+   PASS  drc          3 of 3 items passed, 2257 s
+   PASS  lvs          11 of 11 items passed, 2273 s
+   PASS  rtl          7 of 7 items passed, 5815 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sagato_rcp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The final DEF again has sha256 b07a623f..., and the figures are the same
+(``setup_slack_ns=0.37842 hold_slack_ns=0.055559 power_mw=91.104
+cell_area_um2=2.1715e+06``).
