@@ -60,7 +60,7 @@ between 0 and 10 fF, and that from 20 to 100 fF the models' clock-to-output
 is 0.027 ns longer than the flat block's, so that output hold would be
 optimistic by that much. Both came from sessions that changed ``set_load`` on
 an output port between two reports. In such a session the timer keeps the
-driving cell's earlier delay: the OpenSTA issue "Output-port external load
+driving cell's earlier delay: the public OpenSTA bug report "Output-port external load
 changes don't invalidate the driver delay (stale timing)" describes the same
 behaviour. Timed afresh, the flat block follows the load as the models do.
 
