@@ -43,5 +43,40 @@ two spare flip-flops, which the model writer times on the next ``clk`` edge,
 without the multicycle path. The margins move those arcs by the measured
 difference, as they do every arc.
 
-The models were not compared at output loads other than 10 fF
-(``make views-loads`` was not run on release 1.2).
+Other output loads
+------------------
+
+``make views-loads`` (commit 874df98, 22 minutes, six sessions side by side
+on one thread each) timed the release 1.2 block and read back the six models
+above with 0, 20 and 100 fF on every output, in place of the SDC's 10 fF.
+All 18 comparisons passed the bar (+0.010 / -0.100 ns), 1,240 checks each.
+Difference of slack, model minus flat, in ns, over both modes and all three
+corners; a positive difference is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output load
+     - Output setup
+     - Output hold
+     - Input setup and hold
+     - ``rst_n``, ``aresetn``
+   * - 0 fF
+     - -0.0008 to +0.0001
+     - -0.0001 to +0.0007
+     - -0.0201 to -0.0199
+     - -0.0200
+   * - 20 fF
+     - +0.0000 to +0.0010
+     - -0.0008 to +0.0000
+     - -0.0201 to -0.0199
+     - -0.0200
+   * - 100 fF
+     - +0.0006 to +0.0039
+     - -0.0035 to -0.0005
+     - -0.0201 to -0.0199
+     - -0.0200
+
+The worst, +0.0039 ns, is output setup of ``s_axil_rdata[20]`` rising at
+100 fF, slow corner, ``scan_shift`` mode; the ranges are those that
+``views_3.rst`` gives for release 1.1 to within 0.0001 ns.
