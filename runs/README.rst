@@ -234,3 +234,12 @@ Each run has its record beside this file.
      - 0
      - 0
      - 2.172
+   * - `equiv_1_2 <equiv_1_2.rst>`_
+     - 874df98 to fc33cc2
+     - sign-off's equiv on the release 1.2 layout; register block built apart in synthesis, equiv PASS
+     -
+     -
+     -
+     -
+     -
+     -

@@ -189,9 +189,12 @@ but 104: bits 6 to 31 of trip 1's four correlator products, undecided after
 of the new netlist from a synthesis of the changed text, which maps them
 anew: the cone of one product bit holds 817 cells in release 1.1's synthesis
 and 799 in that of release 1.2. A second
-synthesis with the choices of the first (``synthesize -like``) built all 392
-operators as before and gave the same netlist. The item stays open in
-``signoff/pending`` with a reason that starts with 'tool:'. ``make equiv``
+synthesis told to build the operators as the first had built them built all
+392 operators as before and gave the same netlist. The item stays open in
+``signoff/pending`` with a reason that starts with 'tool:'. (Later:
+``equiv_1_2.rst`` found the cause, four multipliers drawn anew under new
+keys, and mended it by building the register block apart in synthesis;
+``equiv`` then passed and the row was removed.) ``make equiv``
 proves the final netlist equal to the release 1.2 RTL, whose products the
 prover reads as words, in 148 s, once ``eco/release_1_2.registers`` gives
 the spare flip-flops the names of the RTL registers that they hold. Without

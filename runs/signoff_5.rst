@@ -42,6 +42,8 @@ RTL, and left the next states of 104 registers undecided: bits 6 to 31 of
 ``signoff/pending`` whose reason starts with 'tool:' (``eco_1_2.rst``), and
 so the verdict is SIGNOFF OPEN. ``make equiv`` proved the final netlist equal
 to the release 1.2 RTL in this run (EQUIVALENCE PASS).
+(Later: with the register block built apart in synthesis, ``equiv`` passes
+on this layout; ``equiv_1_2.rst``.)
 
 Every check of the project's own passed: floorplan, router logs of the base
 and of the ECO, pins, spares with the ECO file (and its failure without it),
