@@ -243,3 +243,12 @@ Each run has its record beside this file.
      -
      -
      -
+   * - `release_1_2 <release_1_2.rst>`_
+     - 8cf0855
+     - make signoff --release from a clean clone, release 1.2, SIGNOFF PASS
+     - +0.378 (sign-off)
+     - 0
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0
+     - 2.172
