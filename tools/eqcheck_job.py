@@ -140,7 +140,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--wall", type=int, default=3600, help="budget_wall_s of the proof")
+    parser.add_argument("--wall", type=int, default=3600, help="budget_wall_s of each try")
+    parser.add_argument("--tries", type=int, default=1,
+                        help="tries of the same job while eqcheck gives no answer (exit 2); a difference ends at once")
     parser.add_argument("--selftest", action="store_true", help="change one gate and expect a difference")
     parser.add_argument("--registers", help="pairs of an ECO's spare flip-flop and the RTL register that it holds")
     arguments = parser.parse_args()
@@ -161,6 +163,8 @@ def main():
         inputs.mkdir(parents=True)
         for stale in ("report.json", "eqcheck.log", "run.log"):
             (work / stale).unlink(missing_ok=True)
+        for stale in work.glob("run_try*.log"):
+            stale.unlink()
 
         # reference from the RTL, the scan outputs taken off
         hold = inserted.get("hold", {})
@@ -207,10 +211,19 @@ def main():
         ]
         (work / "job.yaml").write_text("\n".join(job) + "\n")
 
-        code = run(["eqcheck", "--config", "job.yaml"], work / "run.log", arguments.wall + 900, cwd=work)
+        # The search's time varies between runs of the same job, from 2 minutes to over an hour. Only exit 2 (no
+        # answer) is tried again; each try's outcome is printed, and only a proof passes.
+        for attempt in range(1, max(1, arguments.tries) + 1):
+            attempt_started = time.time()
+            code = run(["eqcheck", "--config", "job.yaml"], work / "run.log", arguments.wall + 900, cwd=work)
+            verdicts = [line for line in (work / "run.log").read_text().splitlines() if "Verdict:" in line]
+            verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict line"
+            shutil.copyfile(work / "run.log", work / f"run_try{attempt}.log")
+            print(f"try {attempt} of {arguments.tries}: exit {code} ({EXITS.get(code, 'equivalent' if code == 0 else 'unknown')}) "
+                  f"after {time.time() - attempt_started:.0f} s")
+            if code != 2:
+                break
         seconds = time.time() - started
-        verdicts = [line for line in (work / "run.log").read_text().splitlines() if "Verdict:" in line]
-        verdict = verdicts[-1].split("Verdict:", 1)[1].strip() if verdicts else "no verdict line"
         print(f"netlist {netlist}")
         print(f"removed outputs {', '.join(removed)}; held {', '.join(f'{k}={v}' for k, v in hold.items())}")
         if renamed:
