@@ -45,11 +45,6 @@ set options {}
 foreach parameter $parameters {
     lappend options -parameter $parameter
 }
-# The register block is built apart. Release 1.2 changes it alone, on the release 1.1 layout, whose cells are those
-# of release 1.1's flat synthesis; built flat, the change drew the products of trip 1's correlator anew (report_choices
-# showed their four multipliers under new keys), and the layout's products could not be proved equal to them. Built
-# apart, every multiplier keeps the key that release 1.1 gave it.
-set_keep_hierarchy rcp_regs
 read_rtl -top $top {*}$options {*}$sources
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
