@@ -58,8 +58,8 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_timing.tcl
 	$(call run_stage,eco)
 
-# the database that finish reads: release 1.2 finishes the metal-only ECO on the base
-FINISH_FROM ?= 8_metal_eco
+# the database that finish reads, another one after a metal-only ECO
+FINISH_FROM ?= 7_eco
 export FINISH_FROM
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/$(FINISH_FROM).odb flow/finish.tcl
@@ -77,36 +77,15 @@ $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/gds.log
 
-# Release 1.2 is release 1.1's layout with the edits of eco/release_1_2.eco in the metal layers. The base is built
-# from the release 1.1 commit, which a clone of this repository holds, and must give its recorded final DEF.
-BASE_COMMIT := 9dda564de01ba9ce55fd75ac2a92946452e5c89b
-BASE_DEF_SHA256 := b07a623faa5c6c774073c62b967fc1938d757541cdb6b085d5a283195906c1f3
-BASE_DIR := build/base
-BASE_FLOW := $(BASE_DIR)/src/build/flow
-
-.PHONY: base
-
-# The base is rebuilt only when its final DEF is missing or differs from the recorded one, and checked again after.
-base:
-	if ! echo "$(BASE_DEF_SHA256)  $(BASE_FLOW)/final.def" | sha256sum --check --status 2>/dev/null; then \
-		git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) is not in this clone"; exit 1; }; \
-		rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src && git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src || exit 1; \
-		env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u FLOW_DIR -u FINISH_FROM -u THREADS \
-			$(MAKE) -C $(BASE_DIR)/src THREADS=8 gds > $(BASE_DIR)/build.log 2>&1 || { tail -30 $(BASE_DIR)/build.log; exit 1; }; \
-	fi
-	echo "$(BASE_DEF_SHA256)  $(BASE_FLOW)/final.def" | sha256sum --check
-	test -s $(BASE_FLOW)/7_eco.odb
-
-$(BASE_FLOW)/7_eco.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/4_place.def $(BASE_FLOW)/$(DESIGN).gds:
-	$(MAKE) base
-
 # Metal-only ECO: the edits of ECO_FILE on the routed layout in ECO_FROM, finished and streamed in ECO_DIR by the
 # rules above. The stage only reads ECO_FROM.
-ECO_FILE ?= eco/release_1_2.eco
-ECO_FROM ?= $(BASE_FLOW)
+ECO_FILE ?=
+ECO_FROM ?= $(FLOW_DIR)
 ECO_DIR ?= build/eco
+# the flow folder that signoff/rehearsal.toml reads
+REHEARSAL_DIR := build/rehearsal
 
-.PHONY: metal-eco metal-eco-selftest
+.PHONY: metal-eco metal-eco-selftest rehearsal
 
 # the flow folder $(3) from the edits $(2) on the routed layout in $(1)
 define run_metal_eco
@@ -124,12 +103,19 @@ $(FLOW_DIR)/8_metal_eco.odb: $(ECO_FROM)/7_eco.odb $(ECO_FILE) flow/metal_eco.tc
 	grep -E "^(cells added|router DRC|nets rerouted)" $(FLOW_DIR)/reports/metal_eco.rpt
 
 # A file of faulty edits on the layout with spares must stop the stage, with every fault listed.
-metal-eco-selftest: $(BASE_FLOW)/7_eco.odb flow/metal_eco.tcl
+metal-eco-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl
 	mkdir -p build/metal_eco_selftest/logs
-	if FLOW_DIR=$(BASE_FLOW) ECO_DIR=build/metal_eco_selftest ECO_FILE=tests/cases/metal_eco/faults.eco \
+	if FLOW_DIR=$(FLOW_DIR) ECO_DIR=build/metal_eco_selftest ECO_FILE=tests/cases/metal_eco/faults.eco \
 		$(ROUTER) flow/metal_eco.tcl > build/metal_eco_selftest/logs/metal_eco.log 2>&1; then \
 		echo "metal_eco passed faulty edits"; exit 1; fi
 	grep "^17 faults in the edits" build/metal_eco_selftest/reports/metal_eco.rpt
+
+# a spare flip-flop behind its group's clock gate on the release layout, judged against it
+rehearsal: $(FLOW_DIR)/final.def
+	$(call run_metal_eco,$(FLOW_DIR),eco/rehearsal.eco,$(REHEARSAL_DIR))
+	$(MAKE) FLOW_DIR=$(REHEARSAL_DIR) ECO_FROM=$(FLOW_DIR) ECO_FILE=eco/rehearsal.eco FINISH_FROM=8_metal_eco \
+		MASKS_FROM=$(FLOW_DIR) check-masks
+	signoff run signoff/rehearsal.toml -j $(LAYOUT_CORES) --only frozen,equiv,timing --out build/signoff/rehearsal
 
 # timing checks of the project's own run side by side in CI, on two threads each
 TIMER_THREADS := 2
@@ -210,16 +196,13 @@ check-unrouted-selftest: $(FLOW_DIR)/final.def scripts/check_unrouted.tcl
 # one spare to PLACED, in copies under spares_selftest.
 check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl $(ECO_FILE)
 	mkdir -p $(FLOW_DIR)/logs
-	python3 scripts/check_spares.py --eco $(ECO_FILE) $< > $(FLOW_DIR)/logs/check_spares.log 2>&1 \
+	python3 scripts/check_spares.py $(if $(ECO_FILE),--eco $(ECO_FILE)) $< > $(FLOW_DIR)/logs/check_spares.log 2>&1 \
 		|| (grep "^FAIL" $(FLOW_DIR)/logs/check_spares.log | head -20; tail -1 $(FLOW_DIR)/logs/check_spares.log; exit 1)
 	grep "^NOTE" $(FLOW_DIR)/logs/check_spares.log || true
 	tail -1 $(FLOW_DIR)/logs/check_spares.log
-	if python3 scripts/check_spares.py $< > $(FLOW_DIR)/logs/check_spares_no_eco.log 2>&1; then \
-		echo "check_spares passed the layout without its ECO file"; exit 1; fi
-	grep -m1 "^FAIL spare_g001_flop0 " $(FLOW_DIR)/logs/check_spares_no_eco.log
 
-# on the base, whose spares are all free
-check-spares-selftest: $(BASE_FLOW)/final.def scripts/check_spares.py flow/settings.tcl
+# on a layout whose spares are all free
+check-spares-selftest: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl
 	mkdir -p $(FLOW_DIR)/logs
 	python3 scripts/check_spares.py --selftest --out $(FLOW_DIR)/spares_selftest $< \
 		> $(FLOW_DIR)/logs/check_spares_selftest.log 2>&1 || (tail -8 $(FLOW_DIR)/logs/check_spares_selftest.log; exit 1)
@@ -233,15 +216,16 @@ check-pins: $(FLOW_DIR)/final.def scripts/check_pins.py flow/pins.tsv
 check-pins-selftest: $(FLOW_DIR)/final.def scripts/check_pins.py flow/pins.tsv
 	python3 scripts/check_pins.py --pins flow/pins.tsv --def $< --selftest $(FLOW_DIR)/pins_selftest
 
-# GDS layers whose shapes differ from the base, with the masks that they need; only metal and via may differ.
-# The self-test moves one cell and takes away one wire in copies of the base.
-check-masks: $(FLOW_DIR)/$(DESIGN).gds $(BASE_FLOW)/$(DESIGN).gds scripts/gds_layer_diff.py
+# GDS layers whose shapes differ from the layout in MASKS_FROM, with the masks that they need; only metal and via
+# may differ. The self-test moves one cell and takes away one wire in copies of that layout.
+MASKS_FROM ?= build/flow
+check-masks: $(FLOW_DIR)/$(DESIGN).gds $(MASKS_FROM)/$(DESIGN).gds scripts/gds_layer_diff.py
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$(PYTHON) scripts/gds_layer_diff.py --selftest $(BASE_FLOW)/$(DESIGN).gds --top $(DESIGN) --lyp $(PLATFORM_DIR)/sg13g2.lyp \
+	$(PYTHON) scripts/gds_layer_diff.py --selftest $(MASKS_FROM)/$(DESIGN).gds --top $(DESIGN) --lyp $(PLATFORM_DIR)/sg13g2.lyp \
 		--work $(FLOW_DIR)/gds_diff_selftest > $(FLOW_DIR)/logs/gds_diff_selftest.log 2>&1 \
 		|| (tail -20 $(FLOW_DIR)/logs/gds_diff_selftest.log; exit 1)
 	tail -1 $(FLOW_DIR)/logs/gds_diff_selftest.log
-	$(PYTHON) scripts/gds_layer_diff.py $(BASE_FLOW)/$(DESIGN).gds $(FLOW_DIR)/$(DESIGN).gds --top $(DESIGN) \
+	$(PYTHON) scripts/gds_layer_diff.py $(MASKS_FROM)/$(DESIGN).gds $(FLOW_DIR)/$(DESIGN).gds --top $(DESIGN) \
 		--lyp $(PLATFORM_DIR)/sg13g2.lyp --metal-only > $(FLOW_DIR)/reports/masks.rpt 2>&1 \
 		|| (cat $(FLOW_DIR)/reports/masks.rpt; exit 1)
 	cat $(FLOW_DIR)/reports/masks.rpt
@@ -250,11 +234,11 @@ check-topmetal2: $(FLOW_DIR)/$(DESIGN).gds scripts/check_topmetal2.py
 	$(PYTHON) scripts/check_topmetal2.py --selftest
 	$(PYTHON) scripts/check_topmetal2.py --top $(DESIGN) $<
 
-check-floorplan: $(BASE_FLOW)/4_place.def
-	python3 scripts/check_floorplan.py $(BASE_FLOW)/4_place.def
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_place.def
 
-check-floorplan-selftest: $(BASE_FLOW)/4_place.def
-	python3 scripts/check_floorplan.py --selftest $(BASE_FLOW)/4_place.def
+check-floorplan-selftest: $(FLOW_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --selftest $(FLOW_DIR)/4_place.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -279,13 +263,12 @@ function:
 # router DRC, antennas and slack of the routed layout, against signoff/pending
 check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --selftest
-	python3 tools/check_route_logs.py --logs $(BASE_FLOW)/logs
-	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs --route metal_eco.log --eco metal_eco.log
+	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
 CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
-	check-pins check-pins-selftest check-spares check-spares-selftest check-masks \
+	check-pins check-pins-selftest check-spares check-spares-selftest \
 	layout-signoff equiv equiv-selftest \
 	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
 	check-lane-paths-selftest
@@ -299,7 +282,6 @@ ci-function:
 	$(MAKE) $(CI_FUNCTION)
 
 ci-layout:
-	$(MAKE) base
 	$(MAKE) synth gds
 	$(MAKE) --output-sync=target -j5 $(CI_LAYOUT)
 
@@ -315,11 +297,10 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
-	check-lane-paths-selftest mutant-tests prove-capture check-masks
+	check-lane-paths-selftest mutant-tests prove-capture
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) base
 	$(MAKE) synth gds
 	$(MAKE) -k --output-sync=target -j2 signoff-whole own-checks
 
@@ -330,10 +311,10 @@ own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
 # layout pictures for the documents, placed and routed
-picture: $(BASE_FLOW)/4_place.def $(FLOW_DIR)/final.def
+picture: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/final.def
 	mkdir -p build/pictures
-	for stage in $(BASE_FLOW)/4_place:placed $(FLOW_DIR)/final:routed; do \
-		DEF=$${stage%%:*}.def PNG=build/pictures/$${stage##*:}.png QT_QPA_PLATFORM=offscreen \
+	for stage in 4_place:placed final:routed; do \
+		DEF=$(FLOW_DIR)/$${stage%%:*}.def PNG=build/pictures/$${stage##*:}.png QT_QPA_PLATFORM=offscreen \
 			openroad -exit -no_init scripts/layout_picture.tcl > build/pictures/$${stage##*:}.log 2>&1 || exit 1; \
 		convert build/pictures/$${stage##*:}.png -resize 800x -colors 64 doc/figures/$${stage##*:}.png || exit 1; \
 	done
@@ -346,11 +327,11 @@ CHECK_THREADS := 4
 .PHONY: scan-sim scan-sim-selftest four-state four-state-selftest equiv equiv-selftest
 
 scan-sim: $(CHECK_NETLIST) $(ECO_FILE)
-	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" $(CHECK_NETLIST) --eco $(ECO_FILE) \
+	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" $(CHECK_NETLIST) $(if $(ECO_FILE),--eco $(ECO_FILE)) \
 		--out $(CHECK_DIR)/scan_shift --jobs $(CHECK_THREADS)
 
 scan-sim-selftest: $(CHECK_NETLIST) $(ECO_FILE)
-	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" --selftest $(CHECK_NETLIST) --eco $(ECO_FILE) \
+	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" --selftest $(CHECK_NETLIST) $(if $(ECO_FILE),--eco $(ECO_FILE)) \
 		--out $(CHECK_DIR)/scan_shift_selftest --jobs $(CHECK_THREADS)
 
 four-state: $(CHECK_NETLIST)
@@ -360,15 +341,16 @@ four-state: $(CHECK_NETLIST)
 four-state-selftest:
 	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIM)" --selftest --out $(CHECK_DIR)/four_state/selftest
 
-# the spare flip-flops that the ECO took, paired by name with the RTL registers that they hold
-ECO_REGISTERS := eco/release_1_2.registers
+# the spare flip-flops that a metal-only ECO took, paired by name with the RTL registers that they hold
+ECO_REGISTERS ?=
 
 equiv: $(CHECK_NETLIST) $(ECO_REGISTERS)
-	$(EQUIVALENCE) $(CHECK_NETLIST) --registers $(ECO_REGISTERS) --out $(CHECK_DIR)/equiv --threads $(CHECK_THREADS)
+	$(EQUIVALENCE) $(CHECK_NETLIST) $(if $(ECO_REGISTERS),--registers $(ECO_REGISTERS)) --out $(CHECK_DIR)/equiv \
+		--threads $(CHECK_THREADS)
 
 equiv-selftest: $(CHECK_NETLIST) $(ECO_REGISTERS)
-	$(EQUIVALENCE) --selftest $(CHECK_NETLIST) --registers $(ECO_REGISTERS) --out $(CHECK_DIR)/equiv_selftest \
-		--threads $(CHECK_THREADS)
+	$(EQUIVALENCE) --selftest $(CHECK_NETLIST) $(if $(ECO_REGISTERS),--registers $(ECO_REGISTERS)) \
+		--out $(CHECK_DIR)/equiv_selftest --threads $(CHECK_THREADS)
 
 # The register port reaches commit_seen and clear6_seen in one aclk period (constraints/func.sdc). The proof fails,
 # as it must, with aclk rising on the other clk edges.
@@ -426,8 +408,6 @@ views: $(VIEWS_SCRIPTS)
 	cp $(FLOW_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	$(call run_view,abstract,VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef,$(ROUTER) scripts/views_abstract.tcl)
-	$(call run_view,abstract_base,VIEWS_DEF=$(BASE_FLOW)/final.def VIEWS_LEF=$(VIEWS_DIR)/work/base.lef,$(ROUTER) scripts/views_abstract.tcl)
-	cmp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/work/base.lef && echo "views: abstract equal to the base's, byte for byte"
 	$(call run_view,parasitics,,$(TIMER) scripts/views_parasitics.tcl)
 	pids=""; for mode in $(MODES); do \
 		( $(call run_view,sdc_$$mode,THREADS=1 VIEWS_MODE=$$mode VIEWS_MODE_SDC=constraints/$$mode.sdc \

@@ -1,20 +1,17 @@
 include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
 
-# release 1.2: release 1.1's layout, in build/base, with the metal-only edits of eco/release_1_2.eco
 [vars]
 flow = "build/flow"
-base = "build/base/src/build/flow"
 
 [files]
 synth = "build/synth/sagato_rcp.v"
 def = "$flow/final.def"
 gds = "$flow/sagato_rcp.gds"
 
-# only metal and via shapes may differ from release 1.1
-[frozen]
-start = "$base/final.def"
-keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
-reason = "release 1.2 changes the metal and via masks of release 1.1 alone"
+# release 1.3: the release 1.2 function at 10% below its 91.1 mW, from the same workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 82.0
 
 # The kit's extra rules run on one core and took 2.5 hours of the whole run at this size. A release over
 # 10,000 cells leaves them out as well.
