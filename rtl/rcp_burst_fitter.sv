@@ -1,5 +1,6 @@
 module rcp_burst_fitter (
   input                      clk,
+  input                      scan_en,
   input                      rst_async_n,
   input                      rst_sync_n,
   input                      in_valid,
@@ -111,7 +112,16 @@ module rcp_burst_fitter (
   assign burst_shift = (fit_idle && trig_accept) || (capturing && in_valid)
                        || (fitting && age <= MIX_LAST);
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
+  logic        burst_clk;
+
+  rcp_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(burst_shift),
+    .scan_en(scan_en),
+    .gated_clk(burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       for (int i = 0; i < 32; i++) begin
         burst[i] <= '0;

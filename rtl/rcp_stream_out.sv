@@ -1,5 +1,6 @@
 module rcp_stream_out (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_async_n,
   input  logic         rst_sync_n,
   input  logic         rec_valid,
@@ -17,7 +18,7 @@ module rcp_stream_out (
   output logic         drop_event
 );
 
-  logic [15:0][127:0] fifo;
+  logic [127:0]       fifo [16];
   logic [4:0]         write_ptr;
   logic [4:0]         read_ptr;
   logic [4:0]         fill;
@@ -31,10 +32,25 @@ module rcp_stream_out (
   assign drop = rst_sync_n & rec_valid & full;
 
   // write side
-  // The storage has no reset because the read side takes an entry only after the write pointer has passed it.
-  always_ff @(posedge clk) begin
-    if (write) begin
-      fifo[write_ptr[3:0]] <= rec_data;
+  // Each entry has its own clock gate, open only in the cycle that writes the entry. The storage has no reset
+  // because the read side takes an entry only after the write pointer has passed it.
+  logic [15:0] entry_write;
+  logic [15:0] entry_clk;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    assign entry_write[entry] = write & (write_ptr[3:0] == 4'(entry));
+
+    rcp_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_write[entry]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (entry_write[entry]) begin
+        fifo[entry] <= rec_data;
+      end
     end
   end
 

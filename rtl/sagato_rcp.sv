@@ -134,6 +134,7 @@ module sagato_rcp #(
 
   rcp_burst_fitter u_fit (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_async_n(rst_async_n),
     .rst_sync_n(rst_sync_n),
     .in_valid(in_valid),
@@ -409,6 +410,7 @@ module sagato_rcp #(
 
   rcp_stream_out u_stream (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_async_n(rst_async_n),
     .rst_sync_n(rst_sync_n),
     .rec_valid(rec_valid),
