@@ -87,15 +87,26 @@ module rcp_burst_fitter (
   logic        if_loaded;
   logic        last_prf;
 
-  assign block_load = fit_idle & trig_accept & (~if_loaded | (trig_prf != last_prf));
+  logic        trigger_take;
+  logic        trigger_clk;
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
+  assign trigger_take = fit_idle & trig_accept;
+  assign block_load = trigger_take & (~if_loaded | (trig_prf != last_prf));
+
+  rcp_clock_gate u_trigger_gate (
+    .clk(clk),
+    .enable(trigger_take),
+    .scan_en(scan_en),
+    .gated_clk(trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       fit_if <= '0;
       if_loaded <= 1'b0;
       last_prf <= 1'b0;
       staged_tag <= '0;
-    end else if (fit_idle && trig_accept) begin
+    end else if (trigger_take) begin
       if (block_load) begin
         fit_if <= cfg_fit_if;
       end
@@ -114,7 +125,7 @@ module rcp_burst_fitter (
 
   logic        burst_clk;
 
-  rcp_clock_gate u_clock_gate (
+  rcp_clock_gate u_burst_gate (
     .clk(clk),
     .enable(burst_shift),
     .scan_en(scan_en),
@@ -356,39 +367,59 @@ module rcp_burst_fitter (
   assign delta = 32'($signed(alpha_c) >>> 2);
   assign delta_63 = {delta[26:0], 6'd0} - {delta[31], delta};
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
+  // result words, clocked in the three cycles of a fit that load them
+  logic        words_done;
+  logic        theta_ready;
+  logic        stage_now;
+  logic        result_clk;
+
+  assign words_done = corr_done & sum_done;
+  assign theta_ready = fitting & (age == THETA_READY);
+  assign stage_now = fitting & (age == STAGE_AT);
+
+  rcp_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(words_done | theta_ready | stage_now),
+    .scan_en(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       delta_63_q <= '0;
       theta_word <= '0;
       freq_word <= '0;
       afc_next <= '0;
     end else begin
-      if (corr_done && sum_done) begin
+      if (words_done) begin
         delta_63_q <= 32'(delta_63 >> 1);
         freq_word <= fit_if + delta;
         afc_next <= delta[31:8];
       end
-      if (fitting && age == THETA_READY) begin
+      if (theta_ready) begin
         theta_word <= alpha_s - delta_63_q;
       end
     end
   end
 
   // staged words and afc output
-  always_ff @(posedge clk or negedge rst_async_n) begin
+  always_ff @(posedge result_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       staged_theta <= '0;
       staged_freq <= '0;
       afc_word <= '0;
+    end else if (stage_now) begin
+      staged_theta <= theta_word;
+      staged_freq <= freq_word;
+      afc_word <= afc_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
       afc_update <= 1'b0;
     end else begin
-      afc_update <= 1'b0;
-      if (fitting && age == STAGE_AT) begin
-        staged_theta <= theta_word;
-        staged_freq <= freq_word;
-        afc_word <= afc_next;
-        afc_update <= 1'b1;
-      end
+      afc_update <= stage_now;
     end
   end
 

@@ -2,6 +2,7 @@ module rcp_lane_ctrl #(
   parameter int TRIPS = 2
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst_async_n,
   input  logic                  rst_sync_n,
 
@@ -61,8 +62,16 @@ module rcp_lane_ctrl #(
   logic [4:0]           next_gate_shift;
   logic [2:0]           next_unfold_na;
   logic [TRIPS*32-1:0]  next_range_delay;
+  logic                 block_clk;
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
+  rcp_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(block_load),
+    .scan_en(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       next_gate_len <= 9'd16;
       next_gate_count <= 10'd32;

@@ -1,5 +1,6 @@
 module rcp_skid (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_async_n,
   input  logic        rst_sync_n,
 
@@ -208,7 +209,16 @@ module rcp_skid (
   assign lane_advance = head_ready & (~head_trig | (staged_valid & (staged_tag == head_tag)));
 
   // status counters, read from the aclk domain
-  always_ff @(posedge clk) begin
+  logic status_clk;
+
+  rcp_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(~rst_sync_n | drop | reject | (occupancy > high_water)),
+    .scan_en(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!rst_sync_n) begin
       dropped_words <= '0;
       rejected_triggers <= '0;

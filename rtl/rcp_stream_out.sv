@@ -64,7 +64,16 @@ module rcp_stream_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  rcp_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(~rst_sync_n | drop),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_sync_n) begin
       dropped_records <= '0;
     end else if (drop && dropped_records != '1) begin

@@ -100,6 +100,7 @@ module sagato_rcp #(
 
   rcp_skid u_skid (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_async_n(rst_async_n),
     .rst_sync_n(rst_sync_n),
     .rx_valid(rx_valid),
@@ -176,6 +177,7 @@ module sagato_rcp #(
     .TRIPS(TRIPS)
   ) u_ctrl (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_async_n(rst_async_n),
     .rst_sync_n(rst_sync_n),
     .lane_advance(lane_advance),
