@@ -213,9 +213,11 @@ while {[gets $channel line] >= 0} {
                 fault "$name is taken twice"
                 continue
             }
+            # a group's clock gate already drives its flops' clock, and that net alone
+            set group_clock [regsub {_[^_]+$} $name _clock]
             set in_use {}
             foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne $group_clock} {
                     lappend in_use [[$iterm getMTerm] getName]
                 }
             }

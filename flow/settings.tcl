@@ -94,6 +94,7 @@ set spare_mix {inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg1
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 set spare_clock_port clk
+set spare_scan_enable_port scan_en
 set spare_reach 165.0
 set spare_pitch 150.0
 

@@ -16,12 +16,28 @@ foreach row [$block getRows] {
 }
 set row_heights [lsort -real [dict keys $row_spans]]
 
+# The group's clock gate holds its flops' clock, so that they draw no clock power until an edit takes them. It runs
+# on the clock port and opens in shift like the design's gates. An edit that takes a flop ties GATE high, or to an
+# enable, in the metal layers.
+proc spare_pin_net {kind pin} {
+    if {[string match flop* $kind] && $pin eq "CLK"} {
+        return group_clock
+    }
+    if {$kind eq "gate" && $pin eq "CLK"} {
+        return clock
+    }
+    if {$kind eq "gate" && $pin eq "SCE"} {
+        return scan_enable
+    }
+    return ""
+}
+
 # cells of a group in three rows, flops at the bottom, ties beside the gates they hold
 set group_rows [list {flop0 flop1} {gate mux2 xnor2 aoi22 oai21} {inv0 inv1 nand2 nor2 buf}]
 set input_count 0
 foreach {kind master} $spare_mix {
     foreach mterm [[$db findMaster $master] getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && !([$mterm getName] eq "CLK" && [string match flop* $kind])} {
+        if {[$mterm getIoType] eq "INPUT" && [spare_pin_net $kind [$mterm getName]] eq ""} {
             incr input_count
         }
     }
@@ -211,13 +227,17 @@ foreach phase_x {0.0 0.2 0.4 0.6 0.8} {
 set taken $best
 puts "spare groups: [llength $taken], lattice phase $best_phase"
 
-# the cells, their ties and the tie nets, each group's flops on the clock port's net
-set clock_net [[$block findBTerm $spare_clock_port] getNet]
+# the cells, their ties and the tie nets, each group's flops behind its gate on the clock port's net
+set group_nets [dict create clock [[$block findBTerm $spare_clock_port] getNet] \
+    scan_enable [[$block findBTerm $spare_scan_enable_port] getNet]]
 set index 0
 set held {}
 foreach group [lsort -real -index 1 [lsort -real -index 0 $taken]] {
     lassign $group left bottom
     set prefix [format "%sg%03d_" $spare_prefix $index]
+    set group_clock [odb::dbNet_create $block ${prefix}clock]
+    $group_clock setSigType CLOCK
+    dict set group_nets group_clock $group_clock
     set row_index [lsearch -exact $row_heights $bottom]
     set inputs {}
     set ties {}
@@ -231,16 +251,21 @@ foreach group [lsort -real -index 1 [lsort -real -index 0 $taken]] {
             $inst setOrient $orient
             $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
             $inst setPlacementStatus FIRM
-            if {![string match flop* $kind]} {
+            if {![string match flop* $kind] && $kind ne "gate"} {
                 lappend held $inst
             }
             if {[string match tie* $kind]} {
                 lappend ties $inst
             }
             foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$kind eq "gate" && $pin eq "GCLK"} {
+                    $iterm connect $group_clock
+                }
                 if {![$iterm isInputSignal]} continue
-                if {[[$iterm getMTerm] getName] eq "CLK" && [string match flop* $kind]} {
-                    $iterm connect $clock_net
+                set net [spare_pin_net $kind $pin]
+                if {$net ne ""} {
+                    $iterm connect [dict get $group_nets $net]
                 } else {
                     lappend inputs $iterm
                 }
@@ -262,8 +287,8 @@ foreach group [lsort -real -index 1 [lsort -real -index 0 $taken]] {
 }
 global_connect
 
-# Ties, gates and tie nets are held from repair and buffering. A held flop would stop the tree builder, so the
-# flops rely on their fixed place and their tied inputs.
+# Ties, logic gates and tie nets are held from repair and buffering. A held flop or clock gate would stop the tree
+# builder, so these rely on their fixed place and their tied inputs.
 foreach object $held {
     $object setDoNotTouch 1
 }

@@ -16,6 +16,7 @@ if {[catch {
     puts "prefix $spare_prefix"
     puts "reach $spare_reach"
     puts "tie $spare_tie"
+    puts "scan_enable_port $spare_scan_enable_port"
     foreach {kind master} $spare_mix { puts "mix $kind $master" }
     puts "cell_lef $cell_lef"
     foreach macro $macro_masters { puts "macro $macro" }
@@ -60,7 +61,7 @@ def read_settings(path):
             plan["mix"][kind] = master
         elif key == "macro":
             plan["macros"].add(value)
-        elif key in ("prefix", "reach", "tie", "cell_lef"):
+        elif key in ("prefix", "reach", "tie", "cell_lef", "scan_enable_port"):
             plan[key] = value
         else:
             raise Unreadable(f"unexpected settings line '{line}'")
@@ -239,6 +240,8 @@ def read_nets(lines, expected, layout, prefix, cells):
                 if prefix in rest and any(instance.startswith(prefix) for instance, _ in pairs):
                     layout["nets"][net] = pairs
                 for instance, pin in pairs:
+                    if instance == "PIN":
+                        layout["port_nets"][pin] = net
                     master = instances.get(instance)
                     if master in buffers and not instance.startswith(prefix):
                         if cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT":
@@ -258,7 +261,7 @@ def read_nets(lines, expected, layout, prefix, cells):
 
 def read_def(path, prefix, cells):
     layout = {"rows": [], "spares": {}, "masters": {}, "instances": {}, "nets": {}, "buffer_driver": {},
-              "buffer_input": {}, "clocked": {}, "faults": [], "dbu": None}
+              "buffer_input": {}, "clocked": {}, "port_nets": {}, "faults": [], "dbu": None}
     if not os.path.isfile(path):
         raise Unreadable(f"no DEF {path}")
     seen = set()
@@ -518,13 +521,26 @@ def check_connections(layout, plan, cells, clock_prefix, taken):
             if data["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin))
+            group_clock = f"{plan['prefix']}{spare['group']}_clock"
             if data["direction"] == "OUTPUT":
-                if net and spare["kind"] != "tie":
+                if spare["kind"] == "gate" and pin == "GCLK":
+                    loads = sorted(f"{instance}/{load}" for instance, load in nets.get(net, []) if instance != name)
+                    flops = sorted(f"{plan['prefix']}{spare['group']}_{kind}/CLK" for kind in plan["mix"]
+                                   if kind.startswith("flop"))
+                    if net != group_clock:
+                        faults.append(f"{name} output {pin} is on net {net}, not {group_clock}")
+                    elif loads != flops:
+                        faults.append(f"{group_clock} reaches {', '.join(loads[:4]) or 'nothing'}, "
+                                      f"not the group's flops alone")
+                elif net and spare["kind"] != "tie":
                     faults.append(f"{name} output {pin} is on net {net}")
                 continue
             if net is None:
                 faults.append(f"{name} input {pin} is unconnected")
             elif pin == "CLK" and is_flop(cell):
+                if net != group_clock:
+                    faults.append(f"{name} CLK is on net {net}, not the group clock {group_clock}")
+            elif pin == "CLK" and spare["kind"] == "gate":
                 root = clock_root(net, layout)
                 spare_roots[root] = spare_roots.get(root, 0) + 1
                 if clock_prefix:
@@ -532,11 +548,16 @@ def check_connections(layout, plan, cells, clock_prefix, taken):
                         faults.append(f"{name} CLK is on net {net}, not a {clock_prefix}* clock net")
                 elif root not in design_roots:
                     faults.append(f"{name} CLK is on net {net}, whose tree from {root} clocks no flop of the design")
+            elif pin == "SCE" and spare["kind"] == "gate":
+                root = clock_root(net, layout)
+                if root != layout["port_nets"].get(plan["scan_enable_port"]):
+                    faults.append(f"{name} SCE is on net {net}, which buffers do not trace to port "
+                                  f"{plan['scan_enable_port']}")
             elif net not in tie_group:
                 faults.append(f"{name} input {pin} is on net {net}, not a spare tie net")
             elif tie_group[net] != spare["group"]:
                 faults.append(f"{name} input {pin} is tied from group {tie_group[net]}")
-    notes = [f"spare flop clocks: {count} from the tree of net {root}, which clocks {design_roots.get(root, 0)} "
+    notes = [f"spare gate clocks: {count} from the tree of net {root}, which clocks {design_roots.get(root, 0)} "
              f"flops of the design" for root, count in sorted(spare_roots.items())]
     return faults, notes
 
@@ -607,6 +628,32 @@ def write_copies(path, removed_path, removed, dropped_nets, placed_path, placed)
             moved.write(moved_line)
 
 
+def move_pin(source, target, pin, beside):
+    """Copies the DEF with the connection pin taken off its net and put on the net of the connection beside."""
+    connection = re.compile(r"\(\s*" + re.escape(pin[0]) + r"\s+" + re.escape(pin[1]) + r"\s*\)")
+    neighbour = re.compile(r"\(\s*" + re.escape(beside[0]) + r"\s+" + re.escape(beside[1]) + r"\s*\)")
+    with open(source) as handle:
+        lines = handle.readlines()
+    inside = False
+    taken = added = None
+    for index, line in enumerate(lines):
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            inside = False
+        elif inside and taken is None and connection.search(line):
+            taken = index
+        elif inside and added is None and neighbour.search(line):
+            added = index
+    if taken is None or added is None:
+        return False
+    lines[taken] = connection.sub("", lines[taken], count=1)
+    lines[added] = neighbour.sub(lambda match: f"{match.group(0)} ( {pin[0]} {pin[1]} )", lines[added], count=1)
+    with open(target, "w") as handle:
+        handle.writelines(lines)
+    return True
+
+
 def selftest(args, plan, cells, layout, result):
     faults = result["faults"]
     print(f"selftest: the layout itself gives {'PASS' if not faults else 'FAIL, ' + str(len(faults)) + ' faults'}")
@@ -640,6 +687,19 @@ def selftest(args, plan, cells, layout, result):
         removed_path: f"FAIL {master}: largest distance {largest:.1f} um",
         placed_path: f"FAIL {placed} is PLACED, not FIXED",
     }
+
+    # a spare flop put back on its gate's clock, ahead of the gate
+    ungated = next((name for name in sorted(spares) if spares[name].get("kind") == "flop0"
+                    and spares[name]["group"] != group), None)
+    if ungated is None:
+        print("check_spares: FAIL, selftest finds no spare flop to take off its group clock")
+        return 1
+    gate = f"{plan['prefix']}{spares[ungated]['group']}_gate"
+    ungated_path = os.path.join(args.out, f"ungated_{ungated}.def")
+    if not move_pin(args.def_file, ungated_path, (ungated, "CLK"), (gate, "CLK")):
+        print(f"check_spares: FAIL, selftest finds no nets of {ungated}/CLK and {gate}/CLK to move between")
+        return 1
+    expected[ungated_path] = f"FAIL {ungated} CLK is on net"
     command = [sys.executable, os.path.abspath(__file__), "--settings", args.settings, "--step", str(args.step)]
     if args.clock_net_prefix:
         command += ["--clock-net-prefix", args.clock_net_prefix]
@@ -660,9 +720,10 @@ def selftest(args, plan, cells, layout, result):
         print(f"selftest: {os.path.basename(path)}: exit {code}, {'caught' if found else 'MISSED'} '{line}'")
         print(f"  {summary}")
     if missed:
-        print(f"check_spares: FAIL, selftest: {missed} of 2 broken copies not caught")
+        print(f"check_spares: FAIL, selftest: {missed} of {len(expected)} broken copies not caught")
         return 1
-    print(f"check_spares: PASS, selftest: group {group} removed and {placed} PLACED both fail the check")
+    print(f"check_spares: PASS, selftest: group {group} removed, {placed} PLACED and {ungated} off its group "
+          f"clock each fail the check")
     return 0
 
 

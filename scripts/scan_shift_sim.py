@@ -263,8 +263,8 @@ def trace_chains(netlist):
         if len(chain["clocks"]) > 1:
             problems.append(f"chain {index}: flops on {' and '.join(sorted(chain['clocks']))}")
 
-    # every flip-flop on a chain and every scan enable from scan_en, but the spares, which stay off the chains
-    # with their scan enables on a spare tie cell
+    # every flip-flop on a chain and every scan enable from scan_en, but the spare flops, which stay off the chains
+    # with their scan enables on a spare tie cell; the spare clock gates open in shift like the others
     spare_prefix, spare_tie = spare_plan()
     spares = [name for name in netlist.instances if name.startswith(spare_prefix)]
     scan_flops = [name for name in netlist.instances if netlist.kind(name) == "scan_flop" and name not in spares]
@@ -275,11 +275,12 @@ def trace_chains(netlist):
     if missing:
         problems.append(f"{len(missing)} scan flip-flops on no chain, such as {missing[0]}")
     enables = scan_flops + [name for name in netlist.instances if netlist.kind(name) == "clock_gate"
-                            and netlist.pin(name, "SCE") is not None and name not in spares]
+                            and netlist.pin(name, "SCE") is not None and name not in TAKEN]
     wrong = [name for name in enables if netlist.source(netlist.pin(name, "SCE"), False) != ("scan_en", 0)]
     if wrong:
         problems.append(f"{len(wrong)} scan enables not driven by scan_en, such as {wrong[0]}")
-    spare_enables = [name for name in spares if netlist.pin(name, "SCE") is not None]
+    spare_enables = [name for name in spares if netlist.pin(name, "SCE") is not None
+                     and netlist.kind(name) != "clock_gate"]
     untied = []
     for name in spare_enables:
         # a spare that a metal-only ECO took may use its scan enable for its function, off the chains
