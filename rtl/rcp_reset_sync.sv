@@ -23,8 +23,20 @@ module rcp_reset_sync (
     sync_stages <= {sync_stages[0], rst_in_n};
   end
 
-  // test mode bypass
-  assign rst_async_n = test_mode ? rst_in_n : async_stages[1];
-  assign rst_sync_n = test_mode ? rst_in_n : sync_stages[1];
+  // Test mode bypass. Kit muxes keep rst_in_n off both outputs while test_mode is low; synthesis built the
+  // synchronous one with a consensus term through which rst_in_n reached the clk registers.
+  sg13g2_mux2_1 u_async_bypass (
+    .A0(async_stages[1]),
+    .A1(rst_in_n),
+    .S(test_mode),
+    .X(rst_async_n)
+  );
+
+  sg13g2_mux2_1 u_sync_bypass (
+    .A0(sync_stages[1]),
+    .A1(rst_in_n),
+    .S(test_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule

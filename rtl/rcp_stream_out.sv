@@ -18,7 +18,7 @@ module rcp_stream_out (
   output logic         drop_event
 );
 
-  logic [127:0]       fifo [16];
+  logic [15:0][127:0] fifo;
   logic [4:0]         write_ptr;
   logic [4:0]         read_ptr;
   logic [4:0]         fill;
@@ -38,6 +38,8 @@ module rcp_stream_out (
   logic [15:0] entry_clk;
 
   for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic [127:0] word;
+
     assign entry_write[entry] = write & (write_ptr[3:0] == 4'(entry));
 
     rcp_clock_gate u_clock_gate (
@@ -49,9 +51,11 @@ module rcp_stream_out (
 
     always_ff @(posedge entry_clk[entry]) begin
       if (entry_write[entry]) begin
-        fifo[entry] <= rec_data;
+        word <= rec_data;
       end
     end
+
+    assign fifo[entry] = word;
   end
 
   // A reset of one side alone moves its own pointer onto the other side's. With both sides in reset
