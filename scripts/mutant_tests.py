@@ -44,7 +44,7 @@ def unit_benches(models, vectors):
                         [f"+vectors={cordic}", "+count=2000"]),
         "cordic_iter": ("cordic_iter_tb", [], ["rcp_cordic_iter.sv"],
                         [f"+vectors={cordic}", "+count=2000"]),
-        "skid": ("skid_tb", two_port, ["rcp_sram_2p_256x32.sv", "rcp_skid.sv"], []),
+        "skid": ("skid_tb", models["cells"] + two_port, ["rcp_clock_gate.sv", "rcp_sram_2p_256x32.sv", "rcp_skid.sv"], []),
         "correlator": ("correlator_tb", models["cells"] + one_port,
                        ["rcp_clock_gate.sv", "rcp_sram_1p_512x64.sv", "rcp_correlator.sv"],
                        [f"+tokens={vectors / 'correlator.hex'}"]),

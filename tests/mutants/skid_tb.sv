@@ -27,6 +27,7 @@ module skid_tb;
 
   rcp_skid dut (
     .clk(clk),
+    .scan_en(1'b0),
     .rst_async_n(rst_n),
     .rst_sync_n(rst_n),
     .rx_valid(rx_valid),
