@@ -266,7 +266,7 @@ check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
-CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture
+CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture prove-release prove-release-selftest
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
 	check-pins check-pins-selftest check-spares check-spares-selftest \
 	layout-signoff equiv equiv-selftest \
@@ -297,7 +297,7 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
-	check-lane-paths-selftest mutant-tests prove-capture
+	check-lane-paths-selftest mutant-tests prove-capture prove-release prove-release-selftest
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -362,6 +362,21 @@ prove-capture: scripts/prove_capture.sby scripts/prove_capture.sv rtl/rcp_regs.s
 		|| (tail -20 build/proof/run.log; exit 1)
 	grep "capture_proof\] DONE (PASS" build/proof/run.log
 	grep "capture_shifted\] DONE (FAIL" build/proof/run.log
+
+# release 1.3 RTL against release 1.2's, register by register, with each clock gate taken as an enable
+RELEASE_BASE := 8cf0855
+PROVE_RELEASE_DIR := build/prove_release
+
+.PHONY: prove-release prove-release-selftest
+
+prove-release:
+	python3 scripts/prove_release.py --base $(RELEASE_BASE) --kit $(KIT_DIR) --out $(PROVE_RELEASE_DIR) \
+		--jobs 2 --timeout 1200
+
+# a gate that misses a write, a changed register, a gate output on data and an added register must each fail
+prove-release-selftest:
+	python3 scripts/prove_release.py --base $(RELEASE_BASE) --kit $(KIT_DIR) --out $(PROVE_RELEASE_DIR)/selftest \
+		--jobs 4 --timeout 1800 --selftest
 
 # unit tests and proofs of the mutants that the bench can't see, each on the RTL and on its patched copy
 .PHONY: mutant-tests
