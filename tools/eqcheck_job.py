@@ -113,22 +113,46 @@ def rename_registers(path, pairs_file):
     return pairs
 
 
-# self-test: one NAND gate in front of a register's data pin becomes a NOR gate
-def break_gate(path):
+# Self-test: the gate in front of the data pin of a register that drives an output port, through buffers alone,
+# takes its dual (NAND and NOR, AND and OR), so the difference shows at the port one clock later. The first NAND in
+# front of any register served until release 1.2. On release 1.3 it fed u_ctrl.freq[0], which differs only long
+# after reset, and the prover had no answer in 16 tries.
+DUALS = {"nand2": "nor2", "nor2": "nand2", "and2": "or2", "or2": "and2"}
+
+
+def break_gate(path, port_pattern):
     text = path.read_text()
-    drivers = {}
-    for match in re.finditer(r"^\s*sg13g2_nand2_1\s+(\S+)\s*\(([^;]*)\);", text, re.M):
-        output = re.search(r"\.Y\s*\(\s*([^()]*?)\s*\)", match.group(2))
-        if output:
-            drivers[output.group(1)] = match
-    for flop in re.finditer(r"^\s*sg13g2_sdfrbpq_\d\s+(\S+)\s*\(([^;]*)\);", text, re.M):
-        data = re.search(r"\.D\s*\(\s*([^()]*?)\s*\)", flop.group(2))
-        if data and data.group(1) in drivers:
-            gate = drivers[data.group(1)]
-            start = gate.start() + gate.group(0).index("sg13g2_nand2_1")
-            path.write_text(text[:start] + "sg13g2_nor2_1" + text[start + len("sg13g2_nand2_1"):])
-            return gate.group(1), flop.group(1)
-    raise JobError("no NAND gate drives a register's data pin")
+    cells = list(re.finditer(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);", text, re.M))
+    driver = {}
+    for match in cells:
+        for pin in ("Y", "X", "Q"):
+            output = re.search(r"\." + pin + r"\s*\(\s*([^()]*?)\s*\)", match.group(3))
+            if output:
+                driver[output.group(1)] = match
+    header = text[:cells[0].start()] if cells else ""
+    outputs = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?([^;\s]+)\s*;", header, re.M))
+    for net in sorted(driver):
+        port = re.sub(r"\[\d+\]$", "", net)
+        if port not in outputs or not fnmatch.fnmatchcase(port, port_pattern):
+            continue
+        source = driver[net]
+        while re.fullmatch(r"sg13g2_buf_\d+", source.group(1)):
+            feed = re.search(r"\.A\s*\(\s*([^()]*?)\s*\)", source.group(3))
+            if not feed or feed.group(1) not in driver:
+                break
+            source = driver[feed.group(1)]
+        if not re.fullmatch(r"sg13g2_sdfrbpq_\d", source.group(1)):
+            continue
+        data = re.search(r"\.D\s*\(\s*([^()]*?)\s*\)", source.group(3))
+        gate = driver.get(data.group(1)) if data else None
+        kind = re.fullmatch(r"sg13g2_(\w+)_(\d+)", gate.group(1)) if gate else None
+        if not kind or kind.group(1) not in DUALS:
+            continue
+        start = gate.start(1)
+        dual = f"sg13g2_{DUALS[kind.group(1)]}_1"
+        path.write_text(text[:start] + dual + text[gate.end(1):])
+        return f"{gate.group(2)} ({gate.group(1)} to {dual})", f"{source.group(2)}, which drives {net}"
+    raise JobError(f"no gate of a dual pair drives the data pin of a register that drives an output port {port_pattern}")
 
 
 def quoted(items):
@@ -144,6 +168,7 @@ def main():
     parser.add_argument("--tries", type=int, default=1,
                         help="tries of the same job while eqcheck gives no answer (exit 2); a difference ends at once")
     parser.add_argument("--selftest", action="store_true", help="change one gate and expect a difference")
+    parser.add_argument("--selftest-port", default="*", help="output ports whose registers the self-test may break")
     parser.add_argument("--registers", help="pairs of an ECO's spare flip-flop and the RTL register that it holds")
     arguments = parser.parse_args()
 
@@ -187,8 +212,8 @@ def main():
             raise JobError(f"the reference stopped, see {inputs / 'findings.txt'}")
 
         if arguments.selftest:
-            gate, flop = break_gate(inputs / "net.v")
-            print(f"self-test: {gate} (in front of {flop}) made a NOR gate")
+            gate, flop = break_gate(inputs / "net.v", arguments.selftest_port)
+            print(f"self-test: {gate} in front of {flop}")
 
         # one key a line, nested lists one a line
         job = [
