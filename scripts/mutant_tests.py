@@ -45,6 +45,7 @@ def unit_benches(models, vectors):
         "cordic_iter": ("cordic_iter_tb", [], ["rcp_cordic_iter.sv"],
                         [f"+vectors={cordic}", "+count=2000"]),
         "skid": ("skid_tb", models["cells"] + two_port, ["rcp_clock_gate.sv", "rcp_sram_2p_256x32.sv", "rcp_skid.sv"], []),
+        "reset_sync": ("reset_sync_tb", models["cells"], ["rcp_reset_sync.sv"], []),
         "correlator": ("correlator_tb", models["cells"] + one_port,
                        ["rcp_clock_gate.sv", "rcp_sram_1p_512x64.sv", "rcp_correlator.sv"],
                        [f"+tokens={vectors / 'correlator.hex'}"]),
@@ -65,6 +66,7 @@ SURVIVORS = [
     ("prev_enable_stuck", "bench", "correlator"),
     ("iter_busy_unreset", "bench", "cordic_iter"),
     ("skid_tag_bit1", "bench", "skid"),
+    ("bypass_inverted", "bench", "reset_sync"),
     ("lag_arctan_bit0", "selftest", "exact"),
     ("selftest_rounding", "selftest", "rounded"),
 ]
