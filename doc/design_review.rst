@@ -8,7 +8,8 @@ specification now carries and the test or run that covers it. DR-13 and DR-14
 were fixed in the RTL after the outline was frozen, and the layout was built
 again on the same outline. DR-16 to DR-20 are the hazards of the release 1.2
 change (``STATUS`` bit 6 and the metal revision), listed when it was
-specified, and the runs written for them. Bench runs are named by their ``+test`` argument
+specified, and the runs written for them. DR-21 to DR-24 are those of the
+clock gates of release 1.3, listed the same way. Bench runs are named by their ``+test`` argument
 (``tests/README.rst``).
 
 .. list-table::
@@ -224,3 +225,43 @@ specified, and the runs written for them. Bench runs are named by their ``+test`
        set, with bit 6 set alone, with a copy on the edge of the defaults
        and one ``clk`` cycle before it, and a read or a ``STATUS`` clear in
        the first cycle after it ends
+   * - DR-21
+     - A gated register whose own enable is high in a cycle where its gate's
+       enable is low, such as a FIFO entry decoded from another pointer than
+       the write's. The write is lost, and the record leaves with an old
+       word.
+     - serious
+     - Every gated register keeps its own enable in the RTL, and its gate's
+       enable is that enable or the OR of those of the registers behind it.
+     - ``make prove-release``: the RTL proved equal to release 1.2's,
+       register by register, with each gate taken as an enable; every bench
+       run on the RTL and on the netlists
+   * - DR-22
+     - A gate that is shut while the chains shift. The 2,900 registers
+       behind the new gates hold, and every chain through them breaks.
+     - serious
+     - Every gate, the spare groups' included, takes ``scan_en`` on its test
+       input.
+     - ``make scan-sim`` on the final netlist, which also checks that every
+       gate's test input comes from ``scan_en``
+   * - DR-23
+     - A gate's enable that arrives late. A gate sits ahead of its branch
+       and its latch closes at the rising edge of its own clock pin, which
+       comes earlier than at the registers, so its enable has less time than
+       theirs. One from ``lane_advance`` would eat into the margin of the
+       lane paths.
+     - moderate
+     - No new gate takes its enable from ``lane_advance``. The gated trees
+       are built first, and each gate stands at the centre of its
+       registers.
+     - sign-off's ``slack`` in ``func`` and ``scan_shift`` at both corners,
+       which times each gate's enable pin
+   * - DR-24
+     - A metal-only ECO that takes a spare flip-flop and leaves its group's
+       gate shut. The flip-flop is never clocked.
+     - moderate
+     - An edit that takes a spare flip-flop ties its group's ``GATE`` high
+       through a spare inverter, or to an enable (integration notes, Spare
+       cells).
+     - ``make rehearsal``, whose edit does so, and sign-off's ``equiv`` on
+       its result (``runs/eco_rehearsal_2.rst``)

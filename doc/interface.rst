@@ -398,6 +398,12 @@ and 1 from release 1.2, whose change was made in the metal layers alone. At
 from release 1.2. Software that needs ``STATUS`` bit 6 reads ``REV`` first: an
 earlier part reads bit 6 as zero.
 
+Release 1.3 is a new layout of the release 1.2 function, made to draw less
+power. Everything seen at the ports and registers is that of release 1.2,
+``ID`` included (0x52435012 at ``TRIPS`` = 2), so software cannot tell the two
+apart and needs no change. The integration notes, Revisions, say how a chip
+team tells the two layouts apart.
+
 ``STATUS`` bit 6 tells software from which block on its radials carry a
 configuration that it committed. A *copy* is the ``clk`` edge at which a
 block's first trigger copies the committed set into the block set (the case

@@ -40,11 +40,13 @@ hands the new NCO words to the lanes.
    * - Skid buffer and lane control
      - ``rcp_skid``, ``rcp_lane_ctrl``
      - two 2P 256x32, one 64-bit entry per word
-     - every valid input word, and ``lane_advance``
+     - every valid input word, and ``lane_advance``; status counters and
+       block set clock gated
    * - Burst fitter
      - ``rcp_burst_fitter``
      - 64 burst samples in flip-flops
-     - its own sequencer
+     - its own sequencer; burst capture, trigger set and result words clock
+       gated
    * - Trip lane (one per trip)
      - ``rcp_trip_lane``
      - none
@@ -64,7 +66,8 @@ hands the new NCO words to the lanes.
    * - Record stream
      - ``rcp_stream_out``
      - 16-record FIFO in flip-flops
-     - write on ``clk``, read on ``aclk``
+     - write on ``clk``, read on ``aclk``; each entry and the drop counter
+       clock gated
    * - Registers
      - ``rcp_regs``
      - none
@@ -716,8 +719,50 @@ Modes
 
 Every flip-flop is scanned. There are 16 chains, each within one clock domain,
 stitched by location after global placement. Clock gates (``sg13g2_slgcp_1``)
-take ``scan_en`` on their test input and sit on the correlator, moment and
-unfolder pipelines of each trip.
+take ``scan_en`` on their test input, so every gate is open in shift.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_trip[k].u_corr.u_clock_gate``
+     - correlator pipeline
+     - gate valid or any step busy
+   * - ``u_trip[k].u_mom.u_clock_gate``
+     - moment pipeline
+     - sum valid or any stage busy
+   * - ``u_unfold.u_clock_gate``
+     - unfolder pipeline
+     - moment valid or any stage busy
+   * - ``u_stream.g_entry[n].u_clock_gate``
+     - record FIFO entry n (128 bits)
+     - the write of entry n
+   * - ``u_stream.u_count_gate``
+     - ``DROPPED_RECORDS`` counter
+     - a dropped record, or reset
+   * - ``u_fit.u_burst_gate``
+     - burst capture (32 x 28 bits)
+     - each shift of the capture
+   * - ``u_fit.u_trigger_gate``
+     - fit IF, pulse tag and PRF flag
+     - an accepted trigger
+   * - ``u_fit.u_result_gate``
+     - fit results and staged NCO words
+     - the three cycles of a fit that load them
+   * - ``u_ctrl.u_block_gate``
+     - block set of the lane control
+     - ``block_load``
+   * - ``u_skid.u_status_gate``
+     - ``DROPPED_WORDS``, ``REJECTED_TRIGGERS``, ``SKID_HIGH_WATER``
+     - a drop, a rejected trigger, a new high-water mark, or reset
+
+Each gated register keeps its own enable in the RTL, and that enable implies
+the gate's, so the gate changes no register's value. The gates of release 1.3
+(from ``u_stream.g_entry`` down) come from the power breakdown of release 1.2
+(``runs/power_1_2.rst``), which showed the record FIFO clocked every cycle
+and written 16 times in the workload.
 
 
 Rates and limits
@@ -757,6 +802,18 @@ input brings no more than that. Occupancy therefore never exceeds 104 words,
 which every bench run asserts from ``SKID_HIGH_WATER``. The buffer of 256
 never fills, and the drop logic and its counter are a guard that the ports
 cannot reach. The release latency is 70 at every pulse.
+
+
+Power
+-----
+
+Power is measured by sign-off's ``power`` check on the final netlist with its
+extracted wires, at the typical corner (1.20 V, 25 C), over the whole of the
+bench's workload run (9,484 cycles of ``clk`` at 8 ns, four words in five
+cycles, two PRF blocks). Release 1.2 drew 91.1 mW there. Release 1.3 must
+draw at most 82.0 mW in the same run, 10% less, with the function of release
+1.2 and the same clocks, outline, pins and margins. The clock gates of
+"Modes" carry the saving.
 
 
 Timing budgets
@@ -826,7 +883,10 @@ review or a failing test. Release 1.2 changed it once after tape-out, to add
 ``STATUS`` bit 6 (new configuration in use) and the metal revision in ``ID``
 bits 7:4 (doc/interface.rst). The change was made on the spare cells of release
 1.1, in the metal and via layers alone, so the outline, the base layers and the
-pins below stay those of release 1.1.
+pins below stay those of release 1.1. Release 1.3 changed it for power alone:
+it added clock gates in front of registers that already had those enables, so
+every register keeps its value at every clock (``make prove-release``), and
+the layout was built again from synthesis on the same outline and pins.
 
 The outline comes from the routed layout of the frozen RTL on a trial outline
 of 2930 x 1980 um (``runs/flow_trial.rst``, run B). There the cells took 2.097
@@ -960,15 +1020,18 @@ instantiates, a buffer and a 2:1 mux complete it.
      - 16
      - 273.97
 
-Every input of a spare is tied low through the group's tie cells, at most
-eight inputs on each, as the Liberty fanout limit allows. The flip-flops are
-therefore held in reset. Their clock pins are on ``clk``, so the tree builder
-puts each on its nearest leaf. A flip-flop taken by an ECO then needs no new
-clock wire and keeps the skew and hold that sign-off measured. The clock
-gate's clock pin is tied low instead, because a gate with no loads would only
-be an empty branch of the tree, and a gate taken by an ECO needs a branch of
-its own anyway. Outputs are left open. The spares are left off the scan
-chains.
+Every logic input of a spare is tied low through the group's tie cells, at
+most eight inputs on each, as the Liberty fanout limit allows. The flip-flops
+are therefore held in reset. From release 1.3 their clock pins hang on the
+group's clock gate, whose clock pin is on ``clk`` and whose test input is on
+``scan_en``. The tree builder puts the gate on its nearest leaf, and with
+``GATE`` tied low the two flip-flops draw no clock power. In release 1.2 the
+240 spare flip-flops sat on the leaves themselves and drew 1.26 mW
+(``runs/power_1_2.rst``). An ECO that takes a flip-flop ties its group's
+``GATE`` high through a spare inverter from the group's tie, or connects it to
+an enable, in the metal layers alone. The flip-flop then needs no new clock
+wire, and its clock arrives one gate delay after the leaf. Outputs are left
+open. The spare flip-flops are left off the scan chains.
 
 The reach of a group sets its pitch. An inserted gate adds up to two nets of
 the length between its logic and the group. At the slow corner, 165 um of
@@ -1002,8 +1065,9 @@ groups.
      - 150.1 um (``sg13g2_sdfrbpq_1``) to 156.6 um (``sg13g2_slgcp_1``)
 
 The spares are created by ``flow/spares.tcl`` before global placement, placed
-FIXED and named with the prefix ``spare_``. Their ties, gates and tie nets are
-marked dont_touch, so that no repair or buffering reaches them. The
-flip-flops are not, because the tree builder refuses a dont_touch sink. Their
+FIXED and named with the prefix ``spare_``. Their ties, logic gates and tie
+nets are marked dont_touch, so that no repair or buffering reaches them. The
+flip-flops and clock gates are not, because the tree builder refuses a
+dont_touch sink. Their
 fixed places and tied inputs keep them out of every repair. The scan stitching
 and the clock gate placement pass over the prefix.

@@ -252,3 +252,39 @@ Each run has its record beside this file.
      - 0
      - 0
      - 2.172
+   * - `power_1_2 <power_1_2.rst>`_
+     - 8cf0855
+     - power of release 1.2 by unit, kind, register bank and SRAM access
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `power_1_3 <power_1_3.rst>`__ A
+     - 4a2ec1e
+     - GDS, FIFO entry and burst capture gates, power 75.03 mW
+     - +0.375
+     - 0
+     - +0.057 (fast)
+     -
+     - 0 (router)
+     - 2.203
+   * - `power_1_3 <power_1_3.rst>`__ B
+     - 1c23108
+     - GDS, gates on counters and shadows too, power 71.80 mW
+     - +0.456
+     - 0
+     - +0.088 (fast)
+     -
+     - 0 (router)
+     - 2.215
+   * - `power_1_3 <power_1_3.rst>`__ C
+     - 2dd3ed3
+     - GDS, spare flip-flops behind their gates too, power 70.57 mW
+     - +0.469
+     - 0
+     - +0.089 (fast)
+     -
+     - 0 (router)
+     - 2.207
