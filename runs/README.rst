@@ -288,3 +288,12 @@ Each run has its record beside this file.
      -
      - 0 (router)
      - 2.207
+   * - `signoff_6 <signoff_6.rst>`_
+     - abffbfb
+     - make signoff --record from a clean clone, release 1.3, SIGNOFF PASS, power 70.0 mW
+     - +0.366 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 7 edges over the derated capacity, each with free tracks
+     - 0
+     - 2.217
