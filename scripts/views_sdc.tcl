@@ -66,9 +66,11 @@ read_part $head $work_dir/${mode}_head.sdc
 
 # The reference of a clock is the register whose arrival lies nearest the mean of all its registers, taken as the
 # worst distance over the three corners. Each arrival is the midpoint of early and late. Memories are left out,
-# since their clock pins end the tree in a macro.
+# since their clock pins end the tree in a macro, and so are registers that the clock reaches at no corner, the
+# spare flip-flops behind their groups' shut gates.
 proc register_arrivals {clock} {
     set arrivals {}
+    set unclocked 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
         set vertex [lindex [$pin vertices] 0]
@@ -87,6 +89,10 @@ proc register_arrivals {clock} {
             }
             $paths finish
         }
+        if {![dict size $early] && ![dict size $late]} {
+            incr unclocked
+            continue
+        }
         foreach corner [dict keys $::view_corners] {
             if {![dict exists $early $corner] || ![dict exists $late $corner]} {
                 error "views_sdc: no $clock arrival at [get_full_name $pin] at the $corner corner"
@@ -94,6 +100,9 @@ proc register_arrivals {clock} {
             set midpoint [expr {([tcl::mathfunc::min {*}[dict get $early $corner]] + [tcl::mathfunc::max {*}[dict get $late $corner]]) / 2}]
             dict set arrivals [get_full_name $pin] $corner [sta::time_sta_ui $midpoint]
         }
+    }
+    if {$unclocked} {
+        puts "$clock: $unclocked registers that the clock reaches at no corner left out"
     }
     return $arrivals
 }
