@@ -8,11 +8,12 @@ Metal2 and Metal3, its supply pins are upright TopMetal1 straps, and TopMetal2
 above it belongs to the chip. Ports, registers and behaviour are given in the
 interface description and the specification.
 
-Layout figures come from the layout and the whole sign-off of
-``runs/signoff_4.rst`` (``make signoff`` from a clean clone of commit
-14f5cca), the layout of release 1.1, and the hand-off views from
-``runs/views_2.rst``. Each figure names
-the run that made it and is given once in this document.
+Layout figures of release 1.3 come from its layout and whole sign-off
+(``runs/release_1_3.rst``, and ``runs/signoff_6.rst`` on the same layout), and
+its hand-off views from ``runs/views_5.rst``. The outline, the pins and the
+supply grid are those of release 1.1, whose run ``runs/signoff_4.rst`` some
+tables below still name, since the same scripts place them. Each figure
+names the run that made it and is given once in this document.
 
 
 Placement
@@ -246,28 +247,28 @@ whole 3%, so no smaller share was set for it. It measured the block with every
 TopMetal1 pin shape held at the ideal supply over its full length, at the
 typical corner, with the power of the workload run.
 
-.. list-table:: Static IR drop (``runs/signoff_4.rst``)
+.. list-table:: Static IR drop (``runs/signoff_6.rst``, release 1.3 layout)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - Power, workload run, typical corner, 1.2 V
-     - 91.1 mW, of which the SRAMs 9.3 mW, the clock network 20.5 mW and
+     - 70.0 mW, of which the SRAMs 9.3 mW, the clock network 15.1 mW and
        leakage 0.03 mW
      -
    * - Drop in the block, ideal supplies at its 39 TopMetal1 shapes
-     - 0.075% (0.90 mV)
-     - 0.080% (0.95 mV)
+     - 0.076% (0.91 mV)
+     - 0.076% (0.92 mV)
    * - Left for the chip, from its supply to the block pins
      - 2.92%
      - 2.92%
 
 The ideal supply along each strap is the main assumption of the block. At the
-power above, VDD carries about 76 mA (91.1 mW at 1.2 V), or about 2.1 mA for
+power above, VDD carries about 58 mA (70.0 mW at 1.2 V), or about 1.6 mA for
 each of its 37 straps. A strap is 1858.7 um long and has 17.7 ohm at 0.021 ohm
 per square. Fed at its two ends only, with its current spread evenly, a strap
-would drop ``I * R / 8``, about 4.5 mV (0.38%), at its middle. TopMetal2
+would drop ``I * R / 8``, about 3.5 mV (0.29%), at its middle. TopMetal2
 crossings every p um reduce this by the square of p over the strap length, to
 about 0.05 mV at p = 200 um. These are averages, and the drop near a busy
 region is higher.
@@ -290,45 +291,50 @@ the die centre, where its tree is built. The ``aclk`` trunk is padded so that
 its registers are clocked close to those of ``clk``. Both modes use the same
 tree.
 
-.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of ``runs/signoff_4.rst``)
+.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of ``runs/signoff_6.rst``, release 1.3)
    :header-rows: 1
 
    * - Registers
      - Slow, 1.08 V, 125 C
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
-   * - All on ``clk``, spares included
-     - 2.316 to 2.556, mean 2.444
-     - 1.536 to 1.688, mean 1.615
-     - 1.077 to 1.197, mean 1.139
+   * - All on ``clk`` (the spares sit behind shut gates)
+     - 2.443 to 2.726, mean 2.556
+     - 1.576 to 1.797, mean 1.662
+     - 1.080 to 1.272, mean 1.154
    * - All on ``aclk``
-     - 2.498 to 2.562, mean 2.517
-     - 1.627 to 1.675, mean 1.639
-     - 1.141 to 1.188, mean 1.152
+     - 2.568 to 2.632, mean 2.605
+     - 1.677 to 1.711, mean 1.691
+     - 1.182 to 1.210, mean 1.189
    * - ``rx_*`` ports
-     - 2.373 to 2.435
-     - 1.593 to 1.636
-     - 1.126 to 1.178
+     - 2.487 to 2.596
+     - 1.593 to 1.669
+     - 1.093 to 1.158
    * - ``trig_*`` ports
-     - 2.377 to 2.392
-     - 1.599 to 1.605
-     - 1.150 to 1.151
+     - 2.483 to 2.506
+     - 1.612 to 1.623
+     - 1.116 to 1.121
    * - ``afc_*`` ports
-     - 2.371 to 2.415
-     - 1.588 to 1.622
-     - 1.137 to 1.165
+     - 2.493 to 2.579
+     - 1.612 to 1.668
+     - 1.116 to 1.152
    * - ``m_axis_*`` ports
-     - 2.517 to 2.562
-     - 1.641 to 1.675
-     - 1.152 to 1.188
+     - 2.568 to 2.632
+     - 1.680 to 1.711
+     - 1.183 to 1.210
    * - ``s_axil_*`` ports
-     - 2.498 to 2.517
-     - 1.627 to 1.640
-     - 1.141 to 1.155
+     - 2.509 to 2.619
+     - 1.629 to 1.702
+     - 1.127 to 1.200
    * - ``scan_in``, ``scan_out`` ports
-     - 2.399 to 2.541
-     - 1.598 to 1.672
-     - 1.126 to 1.190
+     - 2.500 to 2.626
+     - 1.614 to 1.703
+     - 1.111 to 1.196
+
+Clock gates stand at the centre of the registers that they drive, and their
+branches are built before the main tree, which balances them against the free
+registers. The spread of ``clk`` arrivals is 283 ps at the slow corner, with
+27 gated branches, against 240 ps with five in release 1.2.
 
 The check extracts the wires once with the nominal rules of the kit and uses no
 derates. Sign-off timing adds 5% derates and the corners' RC, so its arrivals
@@ -344,8 +350,8 @@ path. It holds the clock-to-output or setup time of the chip register, its
 wire, and any clock skew between its register and the block port registers. The
 block share is the period less the budget and the setup uncertainty, and it
 already covers the spread of the block port registers about their mean, which
-at the slow corner is 85 ps on ``clk`` and 51 ps on ``aclk``
-(``runs/signoff_4.rst``).
+at the slow corner is 65 ps on ``clk`` and 29 ps on ``aclk``
+(``runs/signoff_6.rst``).
 
 .. list-table:: Budgets of the constraints, ``func`` mode
    :header-rows: 1
@@ -458,12 +464,12 @@ resets act directly on the flip-flops and are held high while shifting.
 Scan
 ----
 
-Every flip-flop of the design, 13,843 in all, is on one of 16 scan chains, each within one
+Every flip-flop of the design, 13,848 in all, is on one of 16 scan chains, each within one
 clock domain. The chains were stitched by location after global placement, so
 their order follows the layout and is given only by the netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Chains (``make scan-sim``, final netlist of ``runs/signoff_4.rst``)
+.. list-table:: Chains (``make scan-sim``, final netlist of ``runs/release_1_3.rst``)
    :header-rows: 1
 
    * - Chains
@@ -472,7 +478,7 @@ on the first stage of a synchronizer.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 893 in chains 0 to 13, 892 in chain 14
+     - 894 in chains 0, 3, 7 and 11, 893 in the others
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``aclk``
@@ -482,12 +488,13 @@ on the first stage of a synchronizer.
 For shifting, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``aresetn``
 are high, and ``clk`` and ``aclk`` run in phase at 40 ns (25 MHz). A full load
 takes as many shifts as the longest chain has flip-flops. ``scan_en`` selects
-the scan input of every flip-flop and opens every clock gate. In ``func``,
+the scan input of every flip-flop and opens every clock gate, the 27 of the
+design and the 120 of the spare groups. In ``func``,
 ``scan_en`` and ``test_mode`` are 0. Sign-off timed ``scan_shift`` at all three
-corners, with a setup WNS of +27.690 ns at the slow corner
-(``runs/signoff_4.rst``). The scan shift check (``make scan-sim``) shifts a
+corners, with a setup WNS of +27.408 ns at the slow corner
+(``runs/signoff_6.rst``). The scan shift check (``make scan-sim``) shifts a
 pattern through all 16 chains of the final netlist and finds it whole at each
-``scan_out`` (``runs/signoff_4.rst``). The 240 spare flip-flops are on no
+``scan_out`` (``runs/signoff_6.rst``). The 240 spare flip-flops are on no
 chain (Spare cells).
 
 A capture cycle (``scan_en`` = 0, ``test_mode`` = 1) has no mode of its own in
@@ -503,12 +510,14 @@ layers alone. Each group holds two ``sg13g2_sdfrbpq_1``, one
 ``sg13g2_slgcp_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``,
 ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1`` and two ``sg13g2_inv_1``, with four ``sg13g2_tielo`` that
-hold every spare input low. Outputs are open. The spare flip-flops are clocked
-from the nearest leaf of the ``clk`` tree and held in reset, and the clock
-gate's clock is tied low. The 1,920 cells take 32,877 um2, 1.54% of the
+hold every spare logic input low. Outputs are open. From release 1.3 the two
+flip-flops are clocked through their group's clock gate, whose clock pin sits
+on the nearest leaf of the ``clk`` tree, whose test input is on ``scan_en`` and
+whose ``GATE`` is tied low, so the spares draw no clock power outside shift.
+The flip-flops are held in reset. The 1,920 cells take 32,877 um2, 1.51% of the
 standard-cell area, and every point of the rows lies within 165 um of a spare
 of each kind, 156.6 um at the worst (``make check-spares``,
-``runs/signoff_4.rst``). The specification, Spare cells, gives the plan. The
+``runs/release_1_3.rst``). The specification, Spare cells, gives the plan. The
 cells are named ``spare_gNNN_KIND`` and placed FIXED, the groups numbered from
 south-west to north-east, and the netlist and DEF list their places.
 
@@ -517,16 +526,27 @@ A fix is written as an ECO file of ``take``, ``new_net``, ``cut`` and
 layout. The stage connects existing cells only, frees the taken spares from
 their ties, destroys and reroutes the touched nets alone, and fails if any
 cell moved or changed. Its output goes through finish and the GDS like the
-main flow, so the hand-off views can be written again from it. A rehearsal
-put two spare inverters in series into one net of the release 1.1 layout: no
-cell moved, five nets were rerouted, and sign-off's frozen items (logic, base
-layers, pins, outline), equivalence and timing passed (``make rehearsal`` at
-the release 1.1 commit, ``runs/eco_rehearsal_1.rst``). A fix that only takes
-spares changes no base layer, so the masks from Metal1 upwards are the ones
-that change. On the patched layout, ``python3 scripts/check_spares.py --eco
-FILE build/eco/final.def`` checks the spares left and reports how far the rows
-now lie from each kind. Release 1.2 is such a fix and took 18 spares in five
-groups (Revisions).
+main flow, so the hand-off views can be written again from it. A fix that
+takes a spare flip-flop also takes its group's gate and ties ``GATE`` high
+through one of the group's spare inverters, fed from the group's tie, or
+connects it to an enable of the fix. The flip-flop's clock then arrives one
+gate delay after the leaf, which the ECO's sign-off times. On the patched
+layout, ``python3 scripts/check_spares.py --eco FILE build/eco/final.def``
+checks the spares left and reports how far the rows now lie from each kind.
+
+A rehearsal on the release 1.3 layout copied the register
+``u_skid.queue[2][39]`` into spare flip-flop ``spare_g059_flop0``, moved one
+of its two loads to the copy and opened the group's gate through
+``spare_g059_inv0`` (``make rehearsal``, ``eco/rehearsal.eco``,
+``runs/eco_rehearsal_2.rst``). No cell moved, eight nets were rerouted, and
+sign-off's frozen items (base layers, pins, outline, ports, clock tree),
+equivalence and timing passed, with the release layout's slack. The edit changed seven masks,
+Metal1 to Metal4 and Via1 to Via3 (``make check-masks``). Every spare-cell
+edit opens Metal1 and Via1, where the cells' pins are reached; the rest
+follows the router, which reroutes each touched net whole. The rehearsal's
+eight nets, 5 to 140 um of wire each, stayed on Metal2 to Metal4, while the
+release 1.2 change, with 43 rerouted nets, also took Metal5 and Via4. The base layers and the supply layers (TopMetal1 and above)
+stay as they are.
 
 
 Revisions
@@ -565,6 +585,34 @@ each layer. The spare cells left keep the reach of the plan except near the
 five groups that the change used, where a spare of some kinds now lies up to
 299 um away.
 
+Release 1.3 is a new layout of the release 1.2 function, built from
+synthesis to GDS on the same floorplan, outline and pins, with clock gates that
+cut the workload's power from 91.1 mW to 70.0 mW (``runs/power_1_3.rst``).
+Everything seen at the ports and registers is that of release 1.2, ``ID``
+included, so software cannot tell the two apart. A chip team tells them apart
+by the hand-off files: the GDS, netlist, SPEF and timing models differ from
+release 1.2's, and the netlist of release 1.3 holds 27 clock gates of the
+design (``sg13g2_slgcp_1`` outside the ``spare_`` groups) where release 1.2
+holds five. The release record gives the SHA-256 of its final DEF and GDS.
+
+.. list-table:: What changed from release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+   * - Outline, signal pins, supply pins, floorplan
+     - unchanged (``make check-pins``, the die goal)
+   * - Cells, places, wires, every mask
+     - new, from synthesis of the release 1.3 RTL
+   * - Registers and their values at every clock
+     - unchanged (``make prove-release``)
+   * - Power in the workload, typical corner
+     - 70.0 mW, against 91.1 mW
+   * - Abstract LEF
+     - the same pins, new obstructions (``make views``)
+   * - Timing models, netlist, SPEF, SDC
+     - written again (``make views``)
+
 
 Density and fill
 ----------------
@@ -573,8 +621,9 @@ The GDS holds no metal fill, and the rows are filled with filler cells of the
 kit only. Sign-off DRC ran the main deck of the kit (590 rules) without the
 density rules and without the extra rules of the kit, which the sign-off
 configuration leaves out as a release of over 10,000 cells does
-(``runs/signoff_4.rst``). A run of the whole deck with its extra rules, 862
-rules in all, on the release 1.1 layout gave no marker (``runs/full_deck_2.rst``).
+(``runs/signoff_6.rst``). Runs of the whole deck with its extra rules, 862
+rules in all, on the release 1.1, 1.2 and 1.3 layouts are recorded in
+``runs/full_deck_2.rst``, ``runs/full_deck_3.rst`` and ``runs/full_deck_4.rst``.
 Density was not checked in either, so density over the block is left to chip fill
 on every layer. The density rules of the kit are global for every metal, and
 also apply to each 800 x 800 um window for Activ and Metal1 to Metal5, of which
@@ -584,9 +633,9 @@ on TopMetal1, over the block or elsewhere on the die, must make up the
 difference.
 
 Fill inside the outline adds capacitance that the block extraction did not see.
-The smallest slacks of the block are +0.378 ns for setup at the slow corner in
-``func`` and +0.056 ns for hold at the fast corner in both modes
-(``runs/signoff_4.rst``), and the filled layout must be extracted and timed
+The smallest slacks of the block are +0.366 ns for setup at the slow corner in
+``func`` and +0.051 ns for hold at the fast corner in both modes
+(``runs/signoff_6.rst``), and the filled layout must be extracted and timed
 against them.
 
 
@@ -632,7 +681,7 @@ figures rest on a typical-only or abstract SRAM view and are estimates:
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views`` (``runs/views_2.rst``).
+``make views`` builds the views into ``build/views`` (``runs/views_5.rst`` for release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +748,8 @@ an allowance. The models' comment names the raw model and the table of
 differences that they were generated from. ``make views`` fails if any check
 of a written model is more than 10 ps optimistic or 0.10 ns pessimistic
 against the block, and it measures the margins again on every layout
-(``runs/views_2.rst``).
+(``runs/views_2.rst``; release 1.3 in ``runs/views_5.rst``, within +0.0002 /
+-0.0201 ns).
 
 The ``rst_n`` and ``aresetn`` arcs hold the reset path and the recovery time,
 without the clock latency of the block. A chip that bounds the two resets with

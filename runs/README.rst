@@ -297,3 +297,39 @@ Each run has its record beside this file.
      - 7 edges over the derated capacity, each with free tracks
      - 0
      - 2.217
+   * - `eco_rehearsal_2 <eco_rehearsal_2.rst>`_
+     - 8c52c8d
+     - spare flip-flop and its group's gate on the release 1.3 layout: frozen, equiv and timing PASS
+     - +0.366 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     -
+     - 0 (router)
+     - 2.217
+   * - `full_deck_4 <full_deck_4.rst>`_
+     - release 1.3 layout
+     - the kit's DRC deck with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0 of 862 rules
+     -
+   * - `views_5 <views_5.rst>`_
+     - 9e4278d
+     - make views on the release 1.3 layout, models within +0.0002 / -0.0201 ns
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `release_1_3 <release_1_3.rst>`_
+     - 8c52c8d
+     - make signoff --release from a clean clone, release 1.3, SIGNOFF PASS, power 70.0 mW
+     - +0.366 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 7 edges over the derated capacity, each with free tracks
+     - 0
+     - 2.217

@@ -1,7 +1,7 @@
 Hand-off views of release 1.3
 =============================
 
-``make views`` (commit 8c52c8d, with the fix below, on the layout of
+``make views`` (commit 9e4278d, the release commit with the fix below, on the layout of
 ``signoff_6.rst`` and ``release_1_3.rst``, final DEF sha256 575a61c6...)
 wrote the views of release 1.3 into ``build/views`` and read each back. It
 took 28 min 45 s beside the release run.
