@@ -797,4 +797,10 @@ Known limits
        not analysed.
    * - Power
      - Activity comes from a simulation without cell delays, so glitch power is
-       left out.
+       left out. The 70.0 mW of release 1.3 is the bench's workload at the
+       typical corner; a chip's traffic with longer idle stretches or more
+       records gates differently.
+   * - Clock gates
+     - Every gate opens with ``scan_en``. In a capture cycle (``scan_en`` = 0,
+       ``test_mode`` = 1) the gates follow their enables, which no mode of the
+       constraints times, and the spare flip-flops stay unclocked.
