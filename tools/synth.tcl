@@ -1,7 +1,6 @@
-# gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS [NAME=VALUE ..]
-lassign $argv file_list out_dir threads
-set parameters [lrange $argv 3 end]
-set top sagato_rcp
+# gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS TOP [NAME=VALUE ..]
+lassign $argv file_list out_dir threads top
+set parameters [lrange $argv 4 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}

@@ -4,8 +4,9 @@ ROUTER = laypnr -exit
 # netlist, cell count and area from the file list
 $(SYNTH_DIR)/$(DESIGN).v: $(RTL_LIST) $(RTL_SOURCES) tools/synth.tcl $(CONSTRAINTS)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) $(RTL_LIST) $(SYNTH_DIR) $(THREADS) TRIPS=$(TRIPS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(SYNTHESIS) $(RTL_LIST) $(SYNTH_DIR) $(THREADS) $(DESIGN) $(SYNTH_PARAMETERS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	! grep "SDC-002" $(SYNTH_DIR)/synth.log
 
 # one layout stage, from the database of the one before
 define run_stage
