@@ -1,14 +1,29 @@
-DESIGN := sagato_rcp
+# The level to build: sagato_rcp in build/, the derivative sagato_rcp_t1 (TRIPS = 1) in build/sagato_rcp_t1/
+LEVEL ?= sagato_rcp
+DESIGN := $(LEVEL)
+BUILD := $(if $(filter sagato_rcp,$(LEVEL)),build,build/$(LEVEL))
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
+$(error no level $(LEVEL): $(SIGNOFF_CONFIG) is missing)
+endif
+# the instance prefix of the level, from its configuration, for constraints and checks
+ifneq ($(shell grep -c '^prefix = "[^"]*"$$' $(SIGNOFF_CONFIG)),1)
+$(error $(SIGNOFF_CONFIG) must set prefix once in its [vars])
+endif
+HIERARCHY_PREFIX := $(shell sed -n 's/^prefix = "\([^"]*\)"$$/\1/p' $(SIGNOFF_CONFIG))
+export LEVEL HIERARCHY_PREFIX
 TRIPS ?= 2
+SYNTH_PARAMETERS := $(if $(filter sagato_rcp,$(LEVEL)),TRIPS=$(TRIPS))
+PIN_FILE := $(if $(filter sagato_rcp,$(LEVEL)),flow/pins.tsv,flow/levels/$(LEVEL)_pins.tsv)
 THREADS ?= 8
 export THREADS
 
 RTL_LIST ?= rtl/files.f
 RTL_SOURCES := $(wildcard $(dir $(RTL_LIST))*.sv)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
+FLOW_SCRIPTS := flow/settings.tcl flow/levels/$(LEVEL).tcl flow/setup.tcl signoff/$(LEVEL).toml
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
 export FLOW_DIR
 PYTHON ?= $(PYTHON_EXE)
 TIMER ?= openroad -no_init -exit
@@ -37,7 +52,7 @@ gds: $(FLOW_DIR)/$(DESIGN).gds
 
 include tools/tools.mk
 
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl flow/pins.tsv $(FLOW_SCRIPTS) $(CONSTRAINTS)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(PIN_FILE) $(FLOW_SCRIPTS) $(CONSTRAINTS)
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
@@ -81,9 +96,10 @@ $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.def scripts/stream_gds.py
 # rules above. The stage only reads ECO_FROM.
 ECO_FILE ?=
 ECO_FROM ?= $(FLOW_DIR)
-ECO_DIR ?= build/eco
-# the flow folder that signoff/rehearsal.toml reads
-REHEARSAL_DIR := build/rehearsal
+ECO_DIR ?= $(BUILD)/eco
+# the flow folder that the level's rehearsal configuration reads
+REHEARSAL_DIR := $(BUILD)/rehearsal
+REHEARSAL_CONFIG := $(if $(filter sagato_rcp,$(LEVEL)),signoff/rehearsal.toml,signoff/$(LEVEL)_rehearsal.toml)
 
 .PHONY: metal-eco metal-eco-selftest rehearsal
 
@@ -104,18 +120,18 @@ $(FLOW_DIR)/8_metal_eco.odb: $(ECO_FROM)/7_eco.odb $(ECO_FILE) flow/metal_eco.tc
 
 # A file of faulty edits on the layout with spares must stop the stage, with every fault listed.
 metal-eco-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl
-	mkdir -p build/metal_eco_selftest/logs
-	if FLOW_DIR=$(FLOW_DIR) ECO_DIR=build/metal_eco_selftest ECO_FILE=tests/cases/metal_eco/faults.eco \
-		$(ROUTER) flow/metal_eco.tcl > build/metal_eco_selftest/logs/metal_eco.log 2>&1; then \
+	mkdir -p $(BUILD)/metal_eco_selftest/logs
+	if FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(BUILD)/metal_eco_selftest ECO_FILE=tests/cases/metal_eco/faults.eco \
+		$(ROUTER) flow/metal_eco.tcl > $(BUILD)/metal_eco_selftest/logs/metal_eco.log 2>&1; then \
 		echo "metal_eco passed faulty edits"; exit 1; fi
-	grep "^17 faults in the edits" build/metal_eco_selftest/reports/metal_eco.rpt
+	grep "^17 faults in the edits" $(BUILD)/metal_eco_selftest/reports/metal_eco.rpt
 
 # a spare flip-flop behind its group's clock gate on the release layout, judged against it
 rehearsal: $(FLOW_DIR)/final.def
 	$(call run_metal_eco,$(FLOW_DIR),eco/rehearsal.eco,$(REHEARSAL_DIR))
 	$(MAKE) FLOW_DIR=$(REHEARSAL_DIR) ECO_FROM=$(FLOW_DIR) ECO_FILE=eco/rehearsal.eco FINISH_FROM=8_metal_eco \
 		MASKS_FROM=$(FLOW_DIR) check-masks check-spares
-	signoff run signoff/rehearsal.toml -j $(LAYOUT_CORES) --only frozen,equiv,timing --out build/signoff/rehearsal
+	signoff run $(REHEARSAL_CONFIG) -j $(LAYOUT_CORES) --only frozen,equiv,timing --out $(BUILD)/signoff/rehearsal
 
 # timing checks of the project's own run side by side in CI, on two threads each
 TIMER_THREADS := 2
@@ -210,15 +226,15 @@ check-spares-selftest: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settin
 	tail -1 $(FLOW_DIR)/logs/check_spares_selftest.log
 
 # The final pins equal the pin file shape for shape; the self-test moves one pin by a track.
-check-pins: $(FLOW_DIR)/final.def scripts/check_pins.py flow/pins.tsv
-	python3 scripts/check_pins.py --pins flow/pins.tsv --def $<
+check-pins: $(FLOW_DIR)/final.def scripts/check_pins.py $(PIN_FILE)
+	python3 scripts/check_pins.py --pins $(PIN_FILE) --def $<
 
-check-pins-selftest: $(FLOW_DIR)/final.def scripts/check_pins.py flow/pins.tsv
-	python3 scripts/check_pins.py --pins flow/pins.tsv --def $< --selftest $(FLOW_DIR)/pins_selftest
+check-pins-selftest: $(FLOW_DIR)/final.def scripts/check_pins.py $(PIN_FILE)
+	python3 scripts/check_pins.py --pins $(PIN_FILE) --def $< --selftest $(FLOW_DIR)/pins_selftest
 
 # GDS layers whose shapes differ from the layout in MASKS_FROM, with the masks that they need; only metal and via
 # may differ. The self-test moves one cell and takes away one wire in copies of that layout.
-MASKS_FROM ?= build/flow
+MASKS_FROM ?= $(BUILD)/flow
 check-masks: $(FLOW_DIR)/$(DESIGN).gds $(MASKS_FROM)/$(DESIGN).gds scripts/gds_layer_diff.py
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(PYTHON) scripts/gds_layer_diff.py --selftest $(MASKS_FROM)/$(DESIGN).gds --top $(DESIGN) --lyp $(PLATFORM_DIR)/sg13g2.lyp \
@@ -257,13 +273,13 @@ test-model:
 	python3 -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # what every landing runs
 # router DRC, antennas and slack of the routed layout, against signoff/pending
 check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --selftest
-	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs
+	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs --design $(DESIGN)
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
 CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture prove-release prove-release-selftest
@@ -290,7 +306,7 @@ ci-layout:
 LAYOUT_CHECKS := structure,crossings,placement,macros,grid,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
 
 layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) -j $(LAYOUT_CORES) --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
 # The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
 # SIGNOFF_FLAGS takes --record or --release.
@@ -311,17 +327,18 @@ own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
 # layout pictures for the documents, placed and routed
+FIGURE_PREFIX := $(if $(filter sagato_rcp,$(LEVEL)),,$(LEVEL)_)
 picture: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/final.def
-	mkdir -p build/pictures
+	mkdir -p $(BUILD)/pictures
 	for stage in 4_place:placed final:routed; do \
-		DEF=$(FLOW_DIR)/$${stage%%:*}.def PNG=build/pictures/$${stage##*:}.png QT_QPA_PLATFORM=offscreen \
-			openroad -exit -no_init scripts/layout_picture.tcl > build/pictures/$${stage##*:}.log 2>&1 || exit 1; \
-		convert build/pictures/$${stage##*:}.png -resize 800x -colors 64 doc/figures/$${stage##*:}.png || exit 1; \
+		DEF=$(FLOW_DIR)/$${stage%%:*}.def PNG=$(BUILD)/pictures/$${stage##*:}.png QT_QPA_PLATFORM=offscreen \
+			openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/pictures/$${stage##*:}.log 2>&1 || exit 1; \
+		convert $(BUILD)/pictures/$${stage##*:}.png -resize 800x -colors 64 doc/figures/$(FIGURE_PREFIX)$${stage##*:}.png || exit 1; \
 	done
 
 # checks of the last netlist of the flow
 CHECK_NETLIST ?= $(FLOW_DIR)/final.v
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS := 4
 
 .PHONY: scan-sim scan-sim-selftest four-state four-state-selftest equiv equiv-selftest
@@ -387,7 +404,7 @@ mutant-tests:
 	python3 scripts/mutant_tests.py --out $(CHECK_DIR)/mutant_tests
 
 # views of the signed-off layout for a top: abstract, timing models, wires, netlist and constraints, each read back
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_THREADS := 2
 VIEW_CORNERS := slow typ fast
 # a model's slack may exceed the flat block's by VIEWS_OPTIMISM and fall short of it by VIEWS_PESSIMISM, in ns
@@ -439,7 +456,7 @@ views: $(VIEWS_SCRIPTS)
 		done; status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0 || exit 1; \
 	done
 	$(PYTHON) scripts/check_view_gds.py --gds $(VIEWS_DIR)/$(DESIGN).gds --lef $(VIEWS_DIR)/$(DESIGN).lef --top $(DESIGN)
-	python3 scripts/check_pins.py --pins flow/pins.tsv --def $(VIEWS_DIR)/$(DESIGN).lef
+	python3 scripts/check_pins.py --pins $(PIN_FILE) --def $(VIEWS_DIR)/$(DESIGN).lef
 	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
 		view=$${mode}_$$corner; \
 		$(call run_view,measure_$$view,$(call compare_view,$${mode},$${corner},$(VIEWS_DIR)/work/raw/$(DESIGN)_$$view.lib,$(VIEWS_DIR)/work/raw/compare_$$view.txt,$(VIEWS_DIR)/work/raw/differences_$$view.tsv,none),$(TIMER) scripts/compare_views.tcl) || exit 1; \

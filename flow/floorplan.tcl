@@ -23,23 +23,22 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 set_routing_layers -signal $signal_layers
 
-# macros by kind
-set correlator_macros {}
-set skid_macros {}
-set velocity_macros {}
+# macros by name, without the escapes of the database
+set macros {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {$master eq $two_port_sram} {
-        lappend skid_macros $inst
-    } elseif {$master eq $single_port_sram && [regexp {u_trip\\?\[(\d+)\\?\]} $name -> index]} {
-        dict lappend correlator_macros $index $inst
-    } elseif {$master eq $single_port_sram} {
-        lappend velocity_macros $inst
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [string map {\\ ""} [$inst getName]] $inst
     }
 }
-if {[llength $skid_macros] != 2} {
-    error "expected two skid buffer macros, found [llength $skid_macros]"
+proc take_macro {name} {
+    global macros hierarchy_prefix
+    set full $hierarchy_prefix$name.u_mem
+    if {![dict exists $macros $full]} {
+        error "no macro $full"
+    }
+    set inst [dict get $macros $full]
+    dict unset macros $full
+    return $inst
 }
 
 # macros sit on the site grid, and place_macro takes the lower left corner of the turned outline
@@ -48,29 +47,19 @@ proc snap_x {x} {
     expr {$core_left + floor(($x - $core_left) / $site_width) * $site_width}
 }
 
-# one row of correlator stores per trip in index order, pins facing the central band
-set trip 0
-foreach index [lsort -integer [dict keys $correlator_macros]] {
-    incr trip
-    set macros [dict get $correlator_macros $index]
-    if {![dict exists $trip_rows $trip]} {
-        error "no macro row for trip $trip"
-    }
-    set side [dict get $trip_rows $trip]
+# Rows of stores along the north and south edges, pins facing the central band, in data-flow order from their
+# first x. A row whose first x is "east" ends at the core's east edge.
+foreach {side first_x stores} $macro_rows {
     set orientation [dict get $row_orientation $side]
-    set ordered {}
-    foreach store $correlator_stores {
-        foreach inst $macros {
-            if {[string match "*.$store.*" [$inst getName]]} {
-                lappend ordered $inst
-            }
-        }
+    set row {}
+    set length [expr {-$macro_spacing}]
+    foreach store $stores {
+        set inst [take_macro $store]
+        lappend row $inst
+        set length [expr {$length + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $macro_spacing}]
     }
-    if {[llength $ordered] != [llength $macros]} {
-        error "trip $trip has stores outside of $correlator_stores"
-    }
-    set x $row_start_x
-    foreach inst $ordered {
+    set x [expr {$first_x eq "east" ? $core_right - $length : $first_x}]
+    foreach inst $row {
         set master [$inst getMaster]
         set width [ord::dbu_to_microns [$master getWidth]]
         set height [ord::dbu_to_microns [$master getHeight]]
@@ -81,24 +70,29 @@ foreach index [lsort -integer [dict keys $correlator_macros]] {
 }
 
 # skid buffer pair against the west edge, pins facing the channel where the samples enter
-set skid_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $skid_macros]
-set skid_height [ord::dbu_to_microns [[[lindex $skid_macros 0] getMaster] getHeight]]
+set skid_upper [take_macro $skid_stores_upper]
+set skid_lower [take_macro $skid_stores_lower]
+set skid_height [ord::dbu_to_microns [[$skid_upper getMaster] getHeight]]
 set core_middle [expr {($core_bottom + $core_top) / 2}]
 set channel_bottom [expr {$core_middle - $skid_channel / 2}]
 set channel_top [expr {$core_middle + $skid_channel / 2}]
-place_macro -macro_name [[lindex $skid_macros 0] getName] -location [list $core_left $channel_top] -orientation R0 -exact
-place_macro -macro_name [[lindex $skid_macros 1] getName] \
+place_macro -macro_name [$skid_upper getName] -location [list $core_left $channel_top] -orientation R0 -exact
+place_macro -macro_name [$skid_lower getName] \
     -location [list $core_left [expr {$channel_bottom - $skid_height}]] -orientation MX -exact
 
-# velocity stores against the east edge, the first centred on the middle, pins facing south
+# stores against the east edge, the first centred on the middle, pins facing south
 set velocity_y $core_middle
-foreach inst $velocity_macros {
+foreach store $east_stores {
+    set inst [take_macro $store]
     set master [$inst getMaster]
     set width [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
     set velocity_y [expr {$velocity_y - $height / 2}]
     place_macro -macro_name [$inst getName] -location [list [snap_x [expr {$core_right - $width}]] $velocity_y] -orientation R0 -exact
     set velocity_y [expr {$velocity_y + $height + $macro_spacing + $height / 2}]
+}
+if {[dict size $macros] > 0} {
+    error "no place for the macros [dict keys $macros]"
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -1,9 +1,25 @@
-# run
-set design sagato_rcp
+# run: the level and its folders, sagato_rcp unless LEVEL names another
+set design [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "sagato_rcp"}]
+set level_dir [expr {$design eq "sagato_rcp" ? "build" : "build/$design"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set netlist build/synth/$design.v
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$level_dir/flow"}]
+set netlist $level_dir/synth/$design.v
 set sdc constraints/flow.sdc
+
+# The level's instance prefix is the one set in its sign-off configuration; the constraints read it from the
+# environment.
+set level_config signoff/$design.toml
+set channel [open $level_config]
+set level_text [read $channel]
+close $channel
+if {![regexp -line {^prefix = "([^"]*)"$} $level_text -> hierarchy_prefix]} {
+    error "$level_config sets no prefix in its \[vars\]"
+}
+if {[info exists ::env(HIERARCHY_PREFIX)] && $::env(HIERARCHY_PREFIX) ne $hierarchy_prefix} {
+    error "HIERARCHY_PREFIX is '$::env(HIERARCHY_PREFIX)', $level_config gives '$hierarchy_prefix'"
+}
+set ::env(HIERARCHY_PREFIX) $hierarchy_prefix
+unset channel level_text
 
 # cells from the flow platform, as sign-off reads them. Memories come from the kit, because the platform's
 # copy of the 512x64 view limits read data to 6.4e-14 pF, a value meant in farads.
@@ -28,9 +44,8 @@ foreach corner $corners {
 }
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# floorplan
-set die_width 2860.0
-set die_height 1910.0
+# floorplan: outline and macro arrangement of the level
+source flow/levels/$design.tcl
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -40,18 +55,11 @@ set signal_layers Metal1-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# macro rows: trip 1 north, trip 2 south, stores in data-flow order
-set row_start_x 380.0
-set macro_spacing 40.0
-set trip_rows [dict create 1 north 2 south]
-set row_orientation [dict create north R0 south MX]
-set correlator_stores {u_prev u_acc_a u_acc_b}
-set skid_channel 100.0
+# macro keep-outs
 set macro_halo_x 40.0
 set macro_halo_y 10.0
 
-# pins by edge, as the pin file places them
-set pin_file flow/pins.tsv
+# pins by edge, as the level's pin file places them
 set pin_sides [dict create \
     left {rx_* afc_*} \
     right {m_axis_*} \

@@ -16,3 +16,4 @@ rtl/rcp_unfolder.sv
 rtl/rcp_stream_out.sv
 rtl/rcp_regs.sv
 rtl/sagato_rcp.sv
+rtl/sagato_rcp_t1.sv

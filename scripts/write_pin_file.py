@@ -75,14 +75,53 @@ def edge_of(box, die):
     return touching[0]
 
 
+def derive_pins(path, die_um, moves, units=1000):
+    """Pins of another level's pin file on a die of die_um, each edge's pins moved along it by moves[edge] um."""
+    pins = {}
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("#") or line.startswith("port\t"):
+                continue
+            name, direction, layer, edge, _, *numbers = line.rstrip("\n").split("\t")
+            pins[name] = [direction, layer, edge, [round(float(value) * units) for value in numbers]]
+    old_width = max(box[2] for _, _, edge, box in pins.values() if edge == "right")
+    width, height = (round(value * units) for value in die_um)
+    result = {}
+    for name, (direction, layer, edge, box) in pins.items():
+        x_min, y_min, x_max, y_max = box
+        step = round(moves.get(edge, 0.0) * units)
+        if edge in ("left", "right"):
+            y_min, y_max = y_min + step, y_max + step
+        else:
+            x_min, x_max = x_min + step, x_max + step
+        if edge == "right":
+            x_min, x_max = x_min - old_width + width, x_max - old_width + width
+        if edge == "top":
+            raise SystemExit(f"write_pin_file: {name} is on the top edge, which no level uses")
+        if not (0 <= x_min < x_max <= width and 0 <= y_min < y_max <= height):
+            raise SystemExit(f"write_pin_file: {name} falls outside the die at {x_min, y_min, x_max, y_max}")
+        result[name] = (direction, layer, (x_min, y_min, x_max, y_max))
+    return result, (0, 0, width, height), units
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF to take the pins from")
-    parser.add_argument("--source", required=True, help="what the DEF is, for the file's first lines")
+    parser.add_argument("--def", dest="def_file", help="routed DEF to take the pins from")
+    parser.add_argument("--derive", help="pin file of another level to take the pins from")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die of the new level, in um")
+    parser.add_argument("--move", action="append", default=[], metavar="EDGE=UM",
+                        help="move an edge's pins along it, in um on the track grid")
+    parser.add_argument("--source", required=True, help="what the DEF or pin file is, for the file's first lines")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    pins, die, units = read_pins(args.def_file)
+    if bool(args.def_file) == bool(args.derive) or bool(args.derive) != bool(args.die):
+        raise SystemExit("write_pin_file: give --def, or --derive with --die")
+    if args.def_file:
+        pins, die, units = read_pins(args.def_file)
+    else:
+        moves = {edge: float(value) for edge, value in (move.split("=") for move in args.move)}
+        pins, die, units = derive_pins(args.derive, args.die, moves)
     rows = []
     for name, (direction, layer, box) in pins.items():
         rows.append([name, direction, layer, edge_of(box, die), box])

@@ -1,4 +1,5 @@
-design = "design.json"
+# shared by both levels: each level's configuration gives its design file, files, folders and instance prefix
+# (vars.prefix), which the modes' constraints and the crossings below take
 patience = 3
 
 # aclk is clk divided by two outside the block, rising edges aligned
@@ -7,10 +8,12 @@ related_clocks = [["aclk", "clk"]]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { HIERARCHY_PREFIX = "${prefix}" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+vars = { HIERARCHY_PREFIX = "${prefix}" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -69,14 +72,14 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_clk.async_stages", "u_rst_clk.sync_stages"]
+to = ["${prefix}u_rst_clk.async_stages", "${prefix}u_rst_clk.sync_stages"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and reaches only the clk reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["aresetn"]
-to = ["u_rst_aclk.async_stages", "u_rst_aclk.sync_stages"]
+to = ["${prefix}u_rst_aclk.async_stages", "${prefix}u_rst_aclk.sync_stages"]
 modes = ["func"]
 reason = "aresetn is asynchronous to aclk and reaches only the aclk reset synchronizer"
 

@@ -2,8 +2,11 @@ include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
 name = "sagato_rcp-full_deck"
 
 # the released layout with the kit's whole DRC deck, extra rules included
+design = "design.json"
+
 [vars]
 flow = "build/flow"
+prefix = ""
 
 [files]
 synth = "build/synth/sagato_rcp.v"

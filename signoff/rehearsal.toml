@@ -2,8 +2,11 @@ include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
 name = "sagato_rcp-rehearsal"
 
 # the metal-only ECO rehearsal of eco/rehearsal.eco on the release layout, made by make rehearsal
+design = "design.json"
+
 [vars]
 flow = "build/rehearsal"
+prefix = ""
 
 [files]
 synth = "build/synth/sagato_rcp.v"

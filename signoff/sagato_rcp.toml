@@ -1,7 +1,11 @@
 include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
 
+design = "design.json"
+
 [vars]
 flow = "build/flow"
+# instance prefix of the level, none at the top of sagato_rcp
+prefix = ""
 
 [files]
 synth = "build/synth/sagato_rcp.v"
