@@ -101,7 +101,7 @@ ECO_DIR ?= $(BUILD)/eco
 REHEARSAL_DIR := $(BUILD)/rehearsal
 REHEARSAL_CONFIG := $(if $(filter sagato_rcp,$(LEVEL)),signoff/rehearsal.toml,signoff/$(LEVEL)_rehearsal.toml)
 
-.PHONY: metal-eco metal-eco-selftest rehearsal
+.PHONY: metal-eco metal-eco-selftest metal-eco-timing-selftest rehearsal
 
 # the flow folder $(3) from the edits $(2) on the routed layout in $(1)
 define run_metal_eco
@@ -125,6 +125,18 @@ metal-eco-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl
 		$(ROUTER) flow/metal_eco.tcl > $(BUILD)/metal_eco_selftest/logs/metal_eco.log 2>&1; then \
 		echo "metal_eco passed faulty edits"; exit 1; fi
 	grep "^17 faults in the edits" $(BUILD)/metal_eco_selftest/reports/metal_eco.rpt
+
+# Edits that miss setup must stop the stage after routing, with the missed scenes listed and nothing written. The
+# names in the file belong to the sagato_rcp release layout.
+metal-eco-timing-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl flow/eco_timing.tcl
+	rm -rf $(BUILD)/metal_eco_timing_selftest
+	mkdir -p $(BUILD)/metal_eco_timing_selftest/logs
+	if FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(BUILD)/metal_eco_timing_selftest ECO_FILE=tests/cases/metal_eco/late_copy.eco \
+		$(ROUTER) flow/metal_eco.tcl > $(BUILD)/metal_eco_timing_selftest/logs/metal_eco.log 2>&1; then \
+		echo "metal_eco passed edits that miss setup"; exit 1; fi
+	test ! -e $(BUILD)/metal_eco_timing_selftest/8_metal_eco.odb
+	grep -A1 "^metal_eco: FAIL, timing after the edits misses" $(BUILD)/metal_eco_timing_selftest/reports/metal_eco.rpt \
+		| grep -E "^  func +slow +setup WNS +-"
 
 # a spare flip-flop behind its group's clock gate on the release layout, judged against it
 rehearsal: $(FLOW_DIR)/final.def

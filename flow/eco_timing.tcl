@@ -15,12 +15,24 @@ foreach corner $corners {
 }
 
 # port budgets follow the mean clock arrival, so the constraints are read once the wires are
+set constraints_read 0
 proc time_extracted {spef} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+
+    # The port budgets refer to the register nearest the mean clock arrival over every scene that has clocks. Read
+    # again while scan_shift has clocks, func.sdc can pick a spare flip-flop that only shift mode clocks, and func's
+    # ports then count from the ideal clock edge. Both modes therefore lose their clocks first, as in a new session.
+    if {$::constraints_read} {
+        foreach mode {scan_shift func} {
+            set_mode $mode
+            delete_clock -all
+        }
+    }
     read_sdc -mode func constraints/func.sdc
     read_sdc -mode scan_shift constraints/scan_shift.sdc
+    set ::constraints_read 1
 }
 
 proc count_violators {scene kind} {

@@ -70,7 +70,7 @@ proc driver_slack {net_name} {
 }
 
 time_extracted $eco_dir/metal_eco_before.spef
-set before [report_slack "before the edits"]
+report_slack "before the edits"
 set net_slack {}
 set channel [open $eco_file]
 foreach line [split [read $channel] \n] {
@@ -405,7 +405,7 @@ if {$drc || $antennas} {
 }
 
 time_extracted $eco_dir/8_metal_eco.spef
-set after [report_slack "after the edits"]
+report_slack "after the edits"
 set lines [list "worst slack through the driver of each rerouted net, over both modes and corners" \
     [format "  %-40s %13s %13s %13s %13s" net "setup before" "hold before" "setup after" "hold after"]]
 foreach name $rerouted {
@@ -415,8 +415,23 @@ foreach name $rerouted {
 }
 lappend lines ""
 report $lines
-if {[dict get $after setup] < 0 || [dict get $after hold] < 0} {
-    puts "metal_eco: negative slack after the edits, see [file tail $report_file]"
+
+# setup and hold met in every scene
+set missed {}
+foreach {mode corner scene} $scenes {
+    foreach {kind check} {max setup min hold} {
+        set worst [worst_slack -$kind -scene $scene]
+        if {$worst >= 0} continue
+        set ends [find_timing_paths -path_delay $kind -scenes $scene -sort_by_slack]
+        set path [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 1]
+        lappend missed [format "  %-11s %-6s %-5s WNS %8.3f TNS %10.3f, worst path %s to %s" $mode $corner $check \
+            $worst [total_negative_slack -$kind -scene $scene] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+if {[llength $missed]} {
+    report [concat [list "metal_eco: FAIL, timing after the edits misses in these scenes, so nothing is written:"] $missed]
+    exit 1
 }
 
 write_db $eco_dir/8_metal_eco.odb
