@@ -383,8 +383,8 @@ equiv-selftest: $(CHECK_NETLIST) $(ECO_REGISTERS)
 	$(EQUIVALENCE) --selftest --selftest-port 's_axil_*' $(CHECK_NETLIST) \
 		$(if $(ECO_REGISTERS),--registers $(ECO_REGISTERS)) --out $(CHECK_DIR)/equiv_selftest --threads $(CHECK_THREADS)
 
-# The register port reaches commit_seen and clear6_seen in one aclk period (constraints/func.sdc). The proof fails,
-# as it must, with aclk rising on the other clk edges.
+# The register port reaches commit_seen and clear6_seen in one aclk period (constraints/func.sdc), at TRIPS = 2 and
+# at TRIPS = 1. The proof fails, as it must, with aclk rising on the other clk edges.
 .PHONY: prove-capture
 prove-capture: scripts/prove_capture.sby scripts/prove_capture.sv rtl/rcp_regs.sv
 	rm -rf build/proof
@@ -392,6 +392,7 @@ prove-capture: scripts/prove_capture.sby scripts/prove_capture.sv rtl/rcp_regs.s
 	sby -f --prefix build/proof/capture scripts/prove_capture.sby > build/proof/run.log 2>&1 \
 		|| (tail -20 build/proof/run.log; exit 1)
 	grep "capture_proof\] DONE (PASS" build/proof/run.log
+	grep "capture_proof_one_trip\] DONE (PASS" build/proof/run.log
 	grep "capture_shifted\] DONE (FAIL" build/proof/run.log
 
 # release 1.3 RTL against release 1.2's, register by register, with each clock gate taken as an enable

@@ -12,6 +12,54 @@ foreach {layer share} $layer_adjustments {
 # Without -allow_congestion the router stops the run where any gcell edge is short of tracks.
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -guide_file $build_dir/route.guide
 
+# Where a gcell edge is still over its derated capacity, the cells around it get padding, are legalised again and
+# the nets are routed again, for at most congestion_rounds rounds. The router keeps its markers in the database,
+# so each round starts without the last one's.
+proc congested_boxes {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+        return {}
+    }
+    set boxes {}
+    foreach kind [$category getMarkerCategories] {
+        foreach marker [$kind getMarkers] {
+            set box [$marker getBBox]
+            lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+        }
+    }
+    return $boxes
+}
+for {set round 1} {$round <= $congestion_rounds} {incr round} {
+    set boxes [congested_boxes]
+    if {![llength $boxes]} break
+    set crowded {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [ord::dbu_to_microns [$box xMin]]
+        set y [ord::dbu_to_microns [$box yMin]]
+        foreach edge $boxes {
+            lassign $edge x_min y_min x_max y_max
+            if {$x > $x_min - $congestion_reach && $x < $x_max + $congestion_reach
+                && $y > $y_min - $congestion_reach && $y < $y_max + $congestion_reach} {
+                lappend crowded $inst
+                break
+            }
+        }
+    }
+    puts "congestion round $round: [llength $boxes] gcell edges over capacity, [llength $crowded] cells padded"
+    set_placement_padding -instances $crowded -left $congestion_padding -right $congestion_padding
+    detailed_placement
+    set_placement_padding -instances $crowded -left 0 -right 0
+    odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory "Global route"]
+    file delete $build_dir/reports/congestion.rpt
+    global_route -congestion_report_file $build_dir/reports/congestion.rpt -guide_file $build_dir/route.guide
+    if {![file exists $build_dir/reports/congestion.rpt]} {
+        close [open $build_dir/reports/congestion.rpt w]
+    }
+}
+puts "gcell edges over capacity: [llength [congested_boxes]]"
+
 # port budgets again against the mean arrival on routed wires
 estimate_parasitics -global_routing
 read_sdc $sdc
@@ -33,6 +81,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 }
+puts "gcell edges over capacity after repair: [llength [congested_boxes]]"
 
 repair_antennas $antenna_cell
 check_placement

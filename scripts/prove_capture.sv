@@ -33,7 +33,13 @@ module prove_capture (
   assign aclk = phase[1];
 `endif
 
-  rcp_regs #(.TRIPS(2)) u_regs (
+`ifdef ONE_TRIP
+  localparam int TRIPS = 1;
+`else
+  localparam int TRIPS = 2;
+`endif
+
+  rcp_regs #(.TRIPS(TRIPS)) u_regs (
     .aclk(aclk),
     .arst_async_n(arst_async_n),
     .arst_sync_n(arst_sync_n),

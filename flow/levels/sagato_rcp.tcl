@@ -15,3 +15,8 @@ set skid_stores_lower u_skid.u_ram_lo
 set skid_channel 100.0
 
 set pin_file flow/pins.tsv
+
+# global route as released, with no rounds against gcell edges over capacity
+set congestion_rounds 0
+set congestion_reach 0.0
+set congestion_padding 0

@@ -16,3 +16,8 @@ set skid_stores_lower u_skid.u_ram_lo
 set skid_channel 100.0
 
 set pin_file flow/levels/sagato_rcp_t1_pins.tsv
+
+# rounds of padding around gcell edges over capacity after the first global route
+set congestion_rounds 2
+set congestion_reach 20.0
+set congestion_padding 2
