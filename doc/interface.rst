@@ -543,3 +543,91 @@ Requests that meet
    * - Word at a full skid buffer
      - The word is dropped and counted. A dropped trigger word is not
        accepted.
+
+Derivative sagato_rcp_t1
+------------------------
+
+``sagato_rcp_t1`` is ``sagato_rcp`` with ``TRIPS`` = 1. Its ports, with their
+widths, clocks, edges and budgets, the input word, the AFC word, the record
+format, the register handshakes and the reset rules are those given above.
+What differs is below.
+
+Identity
+~~~~~~~~
+
+``ID`` reads 0x52435011: the block identifier in bits 31:8, the metal
+revision 1 in bits 7:4 and ``TRIPS`` = 1 in bits 3:0. ``sagato_rcp`` reads
+0x52435012, so software tells the two apart by ``ID`` bits 3:0, which give
+the number of trips whose records it will receive. Bits 31:4 are the same in
+both. A write to ``ID`` is ignored, as in ``sagato_rcp``.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Registers that differ at TRIPS = 1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - ``sagato_rcp``
+     - ``sagato_rcp_t1``
+   * - 0x000
+     - ``ID``
+     - 0x52435012
+     - 0x52435011
+   * - 0x048
+     - ``RANGE_DELAY``, trip 2, flag 0
+     - RW, reset 0
+     - unmapped
+   * - 0x04C
+     - ``RANGE_DELAY``, trip 2, flag 1
+     - RW, reset 0
+     - unmapped
+
+Every other address keeps the access, reset value and fields of the register
+map above. ``RANGE_DELAY`` of trip 1 stays at 0x040 (flag 0) and 0x044
+(flag 1), and 0x050 to 0x07C are unmapped in both blocks. 0x048 and 0x04C act
+as every other unmapped address. A read returns zero whatever was written. A
+write is taken with the usual handshake and an OKAY response on
+``s_axil_bresp``, and changes nothing: the word still reads zero, a
+``COMMIT`` copies only trip 1's delays into the committed set, and no block
+start sees a change of gate layout. ``STATUS`` bit 2 counts the gate window of
+trip 1 alone, ``D[1][f] + N*G`` words. ``BLOCK_PULSES`` is legal from 2.
+
+Record stream
+~~~~~~~~~~~~~
+
+Every record is of trip 1, so bits 42:41 of beat 1 are zero. Records leave
+radial by radial, in the order of their radial numbers, and each radial in gate
+order, so the order of all records is fixed. Each gate gives one record of two
+beats. Gates come at most once every 16 ``clk`` cycles, so the records need
+at most 0.125 beats a ``clk`` cycle, a quarter of the stream's 0.5. The
+FIFO, the drop of whole records at a full FIFO, ``DROPPED_RECORDS`` and
+``STATUS`` bit 5 are unchanged.
+
+Rates
+~~~~~
+
+The input, the skid buffer, the burst fitter and the lane control are those of
+``sagato_rcp``. Words at four in five cycles are taken with no drop,
+``afc_update`` comes 70 cycles after each pulse's last burst sample, every
+release comes within 104 cycles of that sample, and ``SKID_HIGH_WATER`` stays
+at or below 104 words. ``DROPPED_WORDS``, ``REJECTED_TRIGGERS``,
+``SKID_HIGH_WATER`` and ``RELEASE_LATENCY`` keep their meaning.
+
+Requests that meet at TRIPS = 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to 0x048 or 0x04C, then ``COMMIT``
+     - The next block start copies the same layout as before, no radial
+       carries a clear and no ``STATUS`` bit is set. A block B radial after
+       such a ``COMMIT`` pairs with the block A radial before it.
+   * - Read and write of 0x048 or 0x04C in the same cycle
+     - The read returns zero, before and after the write.
+   * - Two trips' gates at the velocity store
+     - Cannot occur. Trip 1 alone reads and writes half 0 of each entry.

@@ -1071,3 +1071,77 @@ flip-flops and clock gates are not, because the tree builder refuses a
 dont_touch sink. Their
 fixed places and tied inputs keep them out of every repair. The scan stitching
 and the clock gate placement pass over the prefix.
+
+
+Derivative sagato_rcp_t1
+------------------------
+
+``sagato_rcp_t1`` is a second block for radars that recohere one trip. It is
+``sagato_rcp`` with ``TRIPS`` = 1 inside a wrapper of that name, which has the
+same ports and instantiates the block as ``u_rcp``, so every instance name of
+the derivative starts with ``u_rcp.``. It is a level of its own beside
+``sagato_rcp``, which stays as released. Everything in this specification
+holds for the derivative with ``TRIPS`` = 1, and this section states what
+that means. The interface description gives what is seen at its ports and
+registers.
+
+Function
+~~~~~~~~
+
+The derivative keeps first-trip processing only. It has one trip lane, one
+correlator with its previous-pulse store and accumulator banks A and B, one
+moment estimator, and the unfolder with one velocity store. With the two 2P
+256x32 of the skid buffer it holds six SRAMs.
+
+.. list-table:: Units at TRIPS = 1
+   :header-rows: 1
+
+   * - Unit
+     - At ``TRIPS`` = 1
+   * - Skid buffer, lane control, burst fitter
+     - unchanged
+   * - Trip lane
+     - lane 1, which loads ``theta0`` at every release
+   * - Correlator and moment estimator
+     - trip 1. Lag-0 products from pulse 1 of a block, lag-1 products from
+       pulse 2, previous-pulse store written at pulses 1 to ``M - 1``,
+       ``n0 = M`` and ``n1 = M - 1``
+   * - Unfolder
+     - one velocity store, of which trip 1 uses half 0 (bits 31:0). Bits
+       63:32 are never written.
+   * - Record stream and registers
+     - unchanged, apart from the registers that the interface description
+       lists for ``TRIPS`` = 1
+
+The input, the skid buffer, the burst fitter and the lane control do not
+depend on ``TRIPS``. The input takes four words in five cycles without a
+drop, occupancy stays at or below 104 words, and every release comes 70
+cycles after the pulse's last burst sample, within the bound of 104, as in
+"Rates and limits". ``afc_word`` is formed as in "Burst fitter".
+
+Rules that name TRIPS
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - At ``TRIPS`` = 1
+   * - Block pulses ``M``
+     - 2 to 1023
+   * - Short pulse (``STATUS`` bit 2)
+     - a processed pulse holds fewer than ``D[1][f] + N*G`` words
+   * - Gate layout that marks a discard at a block start
+     - ``G``, ``N`` and the two range delays of trip 1
+   * - Records
+     - trip 1 only, two beats a gate, at most 0.125 beats a ``clk`` cycle
+       against the stream's 0.5
+   * - ``ID``
+     - 0x52435011
+
+The range delay words of trip 2 are unmapped in the derivative, so a write
+to them, committed or not, changes no block set and marks no discard.
+
+The clock gates are those of the table in "Modes" for ``k`` = 1, each below
+``u_rcp.``. Clocks, resets and their minimum lengths, the modes and the timing
+budgets are those of ``sagato_rcp``.

@@ -488,3 +488,104 @@ def test_aresetn_keeps_new_config_and_loses_the_commit():
     stim = quiet_stimulus(writes=writes + [(t0 + 50, 0x100, NEW)], aresets=[(during, during + 15)])
     assert not status_at(stim, during + 40) & NEW
     assert status_at(stim, t1) & NEW
+
+
+# one trip (sagato_rcp_t1)
+
+def test_one_trip_keeps_trip_one_of_two():
+    # with trip 2's delays at zero, trip 2 changes nothing that trip 1 or the front end sees
+    flags = sig.block_flags([(1, 2), (0, 4), (1, 4), (0, 4), (1, 4), (0, 1)])
+    targets = [sig.Target(delay=40, amplitude=1200, doppler_hz=3e5, extent=60),
+               sig.Target(delay=260, amplitude=800, doppler_hz=-5e5, extent=30)]
+    config = dict(length=16, gates=8, pulses=4, shift=18, ratio=3)
+    stim, _ = scenario_stimulus(flags, {0: 200, 1: 240}, targets, config, jitter_hz=40e3)
+    one = rcp.Model(trips=1).run(stim)
+    two = rcp.Model(trips=2).run(stim)
+    assert list(one.records) == [0]
+    assert len(one.records[0]) == 4 * 8
+    assert one.records[0] == two.records[0]
+    assert one.afc == two.afc and one.pulses == two.pulses
+    assert {a: v for a, v in one.status.items() if a} == {a: v for a, v in two.status.items() if a}
+    assert one.status[0x000] == 0x52435011
+    fields = [rcp.unpack_record(r) for r in one.records[0]]
+    assert {f["trip"] for f in fields} == {1}
+    assert [(f["radial"], f["gate"]) for f in fields] == [(r, g) for r in range(4) for g in range(8)]
+
+
+def test_one_trip_two_pulse_blocks():
+    # M = TRIPS + 1 = 2 is the shortest legal block: one lag-1 product per gate
+    prt = 200
+    doppler = 0.2 * sig.FS / (2 * prt)
+    flags = sig.block_flags([(1, 2), (0, 2), (1, 2), (0, 1)])
+    targets = [sig.Target(delay=48, amplitude=1500, extent=48, doppler_hz=doppler)]
+    config = dict(length=16, gates=8, pulses=2, shift=18)
+    result, _ = scenario(flags, {0: prt, 1: prt}, targets, config, trips=1, jitter_hz=40e3)
+    assert result.radials == 2
+    assert result.status[0x100] & (rcp.SHORT_BLOCK | rcp.LONG_BLOCK | rcp.SHORT_PULSE) == 0
+    block_a = records_of(result, 1, 0)
+    block_b = records_of(result, 1, 1)
+    assert sorted(block_a) == sorted(block_b) == list(range(8))
+
+    # one pulse pair keeps its recoherence residual of a few degrees
+    for gate in (4, 5):
+        assert abs(wrap_turns(turns(block_a[gate]["velocity"]) - 0.2)) < 0.02
+        assert block_b[gate]["unfolded"] == 1
+        assert abs(block_b[gate]["velocity"] / 8192 - 0.2) < 0.02
+
+
+def test_one_trip_unfolds_beyond_nyquist():
+    prt_a, prt_b = 240, 320
+    true_turns = -1.1
+    doppler = true_turns * sig.FS / (2 * prt_b)
+    flags = sig.block_flags([(1, 2), (0, 5), (1, 5), (0, 1)])
+    targets = [sig.Target(delay=64, amplitude=1500, extent=96, doppler_hz=doppler)]
+    config = dict(length=16, gates=12, pulses=5, shift=18, ratio=3)
+    result, _ = scenario(flags, {0: prt_a, 1: prt_b}, targets, config, trips=1, jitter_hz=40e3)
+    block_b = records_of(result, 1, 1)
+    for gate in range(5, 10):
+        assert block_b[gate]["unfolded"] == 1
+        assert abs(block_b[gate]["velocity"] / 8192 - true_turns) < 0.01
+
+
+def quiet_run_trips(trips, writes=()):
+    return rcp.Model(trips=trips).run(quiet_stimulus(writes))
+
+
+def test_trip_two_delays_are_no_layout_at_one_trip():
+    during_a = block_starts(quiet_run_trips(1))[3][0] - 300
+    for address in (0x048, 0x04C):
+        writes = [(during_a, address, 16), (during_a, rcp.COMMIT, 1)]
+        one = quiet_run_trips(1, writes)
+        two = quiet_run_trips(2, writes)
+        assert [r.clear for r in one.releases if r.final] == [True, False, False, False, False, False]
+        assert [r.clear for r in two.releases if r.final][3]
+        assert one.records == quiet_run_trips(1).records
+        assert all(set(r.shadows.delays) == {(1, 0), (1, 1)} for r in one.releases)
+
+
+def test_short_pulse_counts_trip_one_alone():
+    # a trip 2 window beyond the pulse sets the short-pulse bit at two trips only
+    base = rcp.Model(trips=1).run(quiet_stimulus())
+    start = block_starts(base)[1][0] - 300
+    writes = [(start, 0x04C, 150), (start, rcp.COMMIT, 1)]
+    assert not rcp.Model(trips=1).run(quiet_stimulus(writes)).status[0x100] & rcp.SHORT_PULSE
+    assert rcp.Model(trips=2).run(quiet_stimulus(writes)).status[0x100] & rcp.SHORT_PULSE
+    writes = [(start, 0x044, 150), (start, rcp.COMMIT, 1)]
+    assert rcp.Model(trips=1).run(quiet_stimulus(writes)).status[0x100] & rcp.SHORT_PULSE
+
+
+def test_front_end_does_not_depend_on_trips():
+    pattern = sig.valid_pattern(5)
+    trigger_cycles = [10 + 115 * n for n in range(12)]
+    words = sig.words_at_cycles(trigger_cycles, pattern * 400)
+    flags = sig.block_flags([(1, 2), (0, 5), (1, 5)])
+    pulses = sig.magnetron(words, flags, offset_hz=200e3, jitter_hz=50e3, seed=5)
+    signal = sig.synthesize(pulses, [], words[-1] + 120, seed=6, noise=20.0)
+    stim = sig.stimulus(signal, pattern, lead=0, writes=committed(sig.config_writes(0, gates=4, pulses=5)))
+    one = rcp.Model(trips=1).run(stim)
+    two = rcp.Model(trips=2).run(stim)
+    assert one.release_latency_max == 70
+    assert one.high_water == two.high_water <= 104
+    assert one.dropped_words == 0 and one.rejected_triggers == 0
+    assert [(c, a) for c, a in one.afc] == [(c, a) for c, a in two.afc]
+    assert [(t0, t31, release) for t0, t31, release in one.pulses] == two.pulses
