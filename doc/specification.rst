@@ -1145,3 +1145,63 @@ to them, committed or not, changes no block set and marks no discard.
 The clock gates are those of the table in "Modes" for ``k`` = 1, each below
 ``u_rcp.``. Clocks, resets and their minimum lengths, the modes and the timing
 budgets are those of ``sagato_rcp``.
+
+Size
+~~~~
+
+Synthesis of the release 1.3 RTL at ``TRIPS`` = 1 gives 80,434 cells, 9,566
+of them registers, and six SRAMs, against 79,658 at the first synthesis at one
+trip (``runs/synthesis_trips.rst``) and 126,423 for ``sagato_rcp``. The 776
+cells more than at the first synthesis come from the RTL changes of releases
+1.1 to 1.3 and the synthesis settings since, and were not broken down
+further. The derivative's planned size is therefore about
+80,000 cells, not the 63,000 that a 40% cut of 105,000 would give: the burst
+fitter and the skid buffer, which hold most of the flip-flops outside the
+trips, do not scale with them. The limits' ``cells`` of 126,000 leaves room
+for synthesis settings.
+
+Outline
+~~~~~~~
+
+The outline comes from a routed trial layout of the frozen RTL at ``TRIPS`` =
+1 on the plan's estimate of 2370 x 1580 um, with floorplan A below
+(``runs/floorplan_t1.rst``). There the cells took 1.451 mm2 after the clock
+tree, repair, hold buffers and antenna diodes, the spare cells 0.026 mm2, and
+the six SRAMs 0.802 mm2 of the row grid. At 66% utilization the core is
+(1.476 + 0.802) / 0.66 = 3.452 mm2. A die of width 1.5 H and height H with a
+40 um margin then needs (1.5 H - 80) (H - 80) = 3.452 mm2, so H = 1583.6 um.
+Rounded to 10 um the die is 2380 x 1580 um (3.760 mm2), below the limit of
+3.90 mm2, and its core on the site and row grid is 2299.7 x 1496.9 um (3.442
+mm2).
+
+.. list-table:: Frozen outline of sagato_rcp_t1
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2380 x 1580 um, 3.760 mm2
+   * - Core
+     - (40.32, 41.58) to (2340.00, 1538.46) um, 3.442 mm2
+   * - Routed utilization
+     - 66% within 1%, held by ``make check-utilization LEVEL=sagato_rcp_t1``
+
+Floorplan
+~~~~~~~~~
+
+Trip 1's previous-pulse store and accumulator bank A stand in a north row
+from x = 380 um, pins facing south. Bank B and the velocity store stand in a
+south row that ends at the core's east edge, pins facing north, with the
+velocity store at the east end beside the unfolder and the stream pins. The
+skid pair stands against the west edge around the middle, as in
+``sagato_rcp``, with a 100 um channel between its two SRAMs where the
+samples enter. The south-west corner stays open for the south pins and the
+register block. Of four arrangements placed and routed, this one had the
+shortest wires, the narrowest spread of the lane registers and the lowest
+``clk`` skew (``runs/floorplan_t1.rst``).
+
+The pins are those of ``sagato_rcp`` on the same edges and in the same order
+(``flow/levels/sagato_rcp_t1_pins.tsv``): south pins at the same x, west pins
+164.64 um lower, so that they keep their place against the skid channel, and
+east pins just above the velocity store, from y = 300.2 um. They are fixed
+from release 1.4 on.
