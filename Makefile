@@ -100,6 +100,7 @@ ECO_DIR ?= $(BUILD)/eco
 # the flow folder that the level's rehearsal configuration reads
 REHEARSAL_DIR := $(BUILD)/rehearsal
 REHEARSAL_CONFIG := $(if $(filter sagato_rcp,$(LEVEL)),signoff/rehearsal.toml,signoff/$(LEVEL)_rehearsal.toml)
+REHEARSAL_ECO := $(if $(filter sagato_rcp,$(LEVEL)),eco/rehearsal.eco,eco/$(LEVEL)_rehearsal.eco)
 
 .PHONY: metal-eco metal-eco-selftest metal-eco-timing-selftest rehearsal
 
@@ -140,8 +141,8 @@ metal-eco-timing-selftest: $(FLOW_DIR)/7_eco.odb flow/metal_eco.tcl flow/eco_tim
 
 # a spare flip-flop behind its group's clock gate on the release layout, judged against it
 rehearsal: $(FLOW_DIR)/final.def
-	$(call run_metal_eco,$(FLOW_DIR),eco/rehearsal.eco,$(REHEARSAL_DIR))
-	$(MAKE) FLOW_DIR=$(REHEARSAL_DIR) ECO_FROM=$(FLOW_DIR) ECO_FILE=eco/rehearsal.eco FINISH_FROM=8_metal_eco \
+	$(call run_metal_eco,$(FLOW_DIR),$(REHEARSAL_ECO),$(REHEARSAL_DIR))
+	$(MAKE) FLOW_DIR=$(REHEARSAL_DIR) ECO_FROM=$(FLOW_DIR) ECO_FILE=$(REHEARSAL_ECO) FINISH_FROM=8_metal_eco \
 		MASKS_FROM=$(FLOW_DIR) check-masks check-spares
 	signoff run $(REHEARSAL_CONFIG) -j $(LAYOUT_CORES) --only frozen,equiv,timing --out $(BUILD)/signoff/rehearsal
 

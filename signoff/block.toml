@@ -88,7 +88,7 @@ reason = "aresetn is asynchronous to aclk and reaches only the aclk reset synchr
 scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["scan_shift"]
-reason = "the tester holds both resets high while it shifts. The flip-flops that release 1.2 took from the spare cells are off the chains, so their functional inputs stay live in this mode (config_waiting_n reads arst_sync_n, which test_mode ties to aresetn), and the two ports no longer reach reset pins alone"
+reason = "the tester holds both resets high while it shifts. test_mode ties each synchronizer's outputs to its port, so in this mode rst_n and aresetn reach the registers' reset pins directly, and through the synchronous resets their functional data inputs, which scan_en deselects. At both levels every functional flip-flop is on a chain, and the spare flip-flops are off the chains, with every input but the clock tied low. Sign-off does not search the shift mode for crossings, so this entry records the condition: release 1.3's layout passes crossings without it"
 
 # register port
 [[allow]]

@@ -1,9 +1,9 @@
 include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
 name = "sagato_rcp-full_deck"
 
-# the released layout with the kit's whole DRC deck, extra rules included
 design = "design.json"
 
+# the released layout with the kit's whole DRC deck, extra rules included
 [vars]
 flow = "build/flow"
 prefix = ""

@@ -1,9 +1,9 @@
 include = ["signoff/sagato_rcp.limits.toml", "signoff/block.toml"]
 name = "sagato_rcp-rehearsal"
 
-# the metal-only ECO rehearsal of eco/rehearsal.eco on the release layout, made by make rehearsal
 design = "design.json"
 
+# the metal-only ECO rehearsal of eco/rehearsal.eco on the release layout, made by make rehearsal
 [vars]
 flow = "build/rehearsal"
 prefix = ""
