@@ -12,9 +12,9 @@ foreach {layer share} $layer_adjustments {
 # Without -allow_congestion the router stops the run where any gcell edge is short of tracks.
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -guide_file $build_dir/route.guide
 
-# Where a gcell edge is still over its derated capacity, the cells around it get padding, are legalised again and
-# the nets are routed again, for at most congestion_rounds rounds. The router keeps its markers in the database,
-# so each round starts without the last one's.
+# Where a gcell is still over its derated capacity, the cells around it get padding, are legalised again and the
+# nets are routed again, for at most congestion_rounds rounds. The router keeps its markers, one a gcell, in the
+# database, so each route starts without the last one's.
 proc congested_boxes {} {
     set category [[ord::get_db_block] findMarkerCategory "Global route"]
     if {$category eq "NULL"} {
@@ -47,7 +47,7 @@ for {set round 1} {$round <= $congestion_rounds} {incr round} {
             }
         }
     }
-    puts "congestion round $round: [llength $boxes] gcell edges over capacity, [llength $crowded] cells padded"
+    puts "congestion round $round: [llength $boxes] gcells over capacity, [llength $crowded] cells padded"
     set_placement_padding -instances $crowded -left $congestion_padding -right $congestion_padding
     detailed_placement
     set_placement_padding -instances $crowded -left 0 -right 0
@@ -58,7 +58,7 @@ for {set round 1} {$round <= $congestion_rounds} {incr round} {
         close [open $build_dir/reports/congestion.rpt w]
     }
 }
-puts "gcell edges over capacity: [llength [congested_boxes]]"
+puts "gcells over capacity: [llength [congested_boxes]]"
 
 # port budgets again against the mean arrival on routed wires
 estimate_parasitics -global_routing
@@ -70,6 +70,7 @@ report_tns -min -digits 3
 
 # Wires on global routes change hold most, so hold is padded again to its margin here.
 if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
+    odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory "Global route"]
     global_route -start_incremental
     if {[worst_slack -max] < 0} {
         repair_timing -setup
@@ -81,7 +82,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
 }
-puts "gcell edges over capacity after repair: [llength [congested_boxes]]"
+puts "gcells over capacity after repair: [llength [congested_boxes]]"
 
 repair_antennas $antenna_cell
 check_placement
