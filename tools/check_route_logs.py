@@ -1,4 +1,4 @@
-"""Fails a routed layout on router DRC markers, antenna faults, negative slack or gcell edges over the derated
+"""Fails a routed layout on router DRC markers, antenna faults, negative slack or gcells over the derated
 capacity that signoff/pending does not list, reading the router's own log lines."""
 import argparse
 import re
@@ -8,7 +8,7 @@ from pathlib import Path
 
 DRC = re.compile(r"Number of violations = (\d+)\.")
 ANTENNA = re.compile(r"Found (\d+) (net|pin) violations\.")
-OVERFLOW = re.compile(r"^gcell edges over capacity(?: after repair)?: (\d+)$", re.M)
+OVERFLOW = re.compile(r"^gcells over capacity(?: after repair)?: (\d+)$", re.M)
 SLACK = re.compile(r"^(\w+): setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)$")
 
 
@@ -32,9 +32,9 @@ def check(route_log, eco_log, finish_log, pending, design):
 
     edges = OVERFLOW.findall(route_log.read_text())
     if len(edges) != 2:
-        faults.append(f"no count of gcell edges over capacity, after the global route and after repair, in {route_log}")
+        faults.append(f"no count of gcells over capacity, after the global route and after repair, in {route_log}")
     elif any(int(count) for count in edges) and f"{design}/global_route" not in pending:
-        faults.append(f"gcell edges over the derated capacity: {edges[0]} after the global route, {edges[1]} after repair")
+        faults.append(f"gcells over the derated capacity: {edges[0]} after the global route, {edges[1]} after repair")
 
     finish_text = finish_log.read_text()
     antenna = ANTENNA.findall(finish_text)
@@ -57,7 +57,7 @@ def check(route_log, eco_log, finish_log, pending, design):
 
 
 def selftest():
-    good_route = ("gcell edges over capacity: 0\ngcell edges over capacity after repair: 0\n"
+    good_route = ("gcells over capacity: 0\ngcells over capacity after repair: 0\n"
                   "Number of violations = 3.\nNumber of violations = 0.\n")
     good_eco = "Number of violations = 124.\nNumber of violations = 0.\n"
     good_finish = ("Found 0 net violations.\nFound 0 pin violations.\n"
@@ -71,7 +71,7 @@ def selftest():
         ("missing corner", good_route, good_eco, good_finish.splitlines()[2] + "\n", 1),
         ("no count", "", good_eco, good_finish, 1),
         ("overflow", good_route.replace("after repair: 0", "after repair: 2"), good_eco, good_finish, 1),
-        ("no overflow count", good_route.replace("gcell edges over capacity: 0\n", ""), good_eco, good_finish, 1),
+        ("no overflow count", good_route.replace("gcells over capacity: 0\n", ""), good_eco, good_finish, 1),
         ("no eco count", good_route, "", good_finish, 1),
     ]
     ok = True
