@@ -29,6 +29,12 @@ proc congested_boxes {} {
     }
     return $boxes
 }
+proc clear_markers {} {
+    set category [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
 for {set round 1} {$round <= $congestion_rounds} {incr round} {
     set boxes [congested_boxes]
     if {![llength $boxes]} break
@@ -51,7 +57,7 @@ for {set round 1} {$round <= $congestion_rounds} {incr round} {
     set_placement_padding -instances $crowded -left $congestion_padding -right $congestion_padding
     detailed_placement
     set_placement_padding -instances $crowded -left 0 -right 0
-    odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory "Global route"]
+    clear_markers
     file delete $build_dir/reports/congestion.rpt
     global_route -congestion_report_file $build_dir/reports/congestion.rpt -guide_file $build_dir/route.guide
     if {![file exists $build_dir/reports/congestion.rpt]} {
@@ -70,7 +76,7 @@ report_tns -min -digits 3
 
 # Wires on global routes change hold most, so hold is padded again to its margin here.
 if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
-    odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory "Global route"]
+    clear_markers
     global_route -start_incremental
     if {[worst_slack -max] < 0} {
         repair_timing -setup
