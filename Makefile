@@ -205,6 +205,37 @@ check-lane-paths-selftest: $(FLOW_DIR)/final_check.spef scripts/check_lane_paths
 	grep "^FAIL group advance: exception set_multicycle_path" $(FLOW_DIR)/reports/lane_paths_multicycle.rpt
 	grep "^FAIL word register pattern u_fit.no_such_word\* matches nothing" $(FLOW_DIR)/reports/lane_paths_no_match.rpt
 
+# worst setup and hold path of one mode at one corner, on the clock check's wires unless WORST_SPEF names others
+WORST_MODE ?= func
+WORST_CORNER ?= slow
+WORST_SPEF ?= $(FLOW_DIR)/final_check.spef
+define worst_paths
+	THREADS=$(TIMER_THREADS) WORST_DEF=$(1) WORST_SDC=$(2) WORST_CORNER=$(WORST_CORNER) WORST_SPEF=$(WORST_SPEF) \
+	WORST_REPORT=$(FLOW_DIR)/reports/worst_paths_$(3).rpt $(TIMER) scripts/worst_paths.tcl > $(FLOW_DIR)/logs/worst_paths_$(3).log 2>&1
+endef
+
+.PHONY: worst-paths worst-paths-selftest
+worst-paths: $(FLOW_DIR)/final_check.spef scripts/worst_paths.tcl
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(call worst_paths,$(FLOW_DIR)/final.def,constraints/$(WORST_MODE).sdc,$(WORST_MODE)_$(WORST_CORNER)) \
+		|| (tail -3 $(FLOW_DIR)/logs/worst_paths_$(WORST_MODE)_$(WORST_CORNER).log; exit 1)
+	cat $(FLOW_DIR)/reports/worst_paths_$(WORST_MODE)_$(WORST_CORNER).rpt
+
+# A mode SDC that does not exist, a layout without cells and a mode SDC without clocks must each stop the script.
+worst-paths-selftest: $(FLOW_DIR)/final_check.spef scripts/worst_paths.tcl
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	printf 'VERSION 5.8 ;\nDIVIDERCHAR "/" ;\nBUSBITCHARS "[]" ;\nDESIGN $(DESIGN) ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 1000 1000 ) ;\nEND DESIGN\n' \
+		> $(FLOW_DIR)/reports/empty_layout.def
+	printf 'set_load 0.010 [all_outputs]\n' > $(FLOW_DIR)/reports/no_clock.sdc
+	if $(call worst_paths,$(FLOW_DIR)/final.def,constraints/no_such_mode.sdc,missing_sdc); then \
+		echo "worst_paths passed a mode SDC that does not exist"; exit 1; fi
+	if $(call worst_paths,$(FLOW_DIR)/reports/empty_layout.def,constraints/func.sdc,empty_layout); then \
+		echo "worst_paths passed a layout without cells"; exit 1; fi
+	if $(call worst_paths,$(FLOW_DIR)/final.def,$(FLOW_DIR)/reports/no_clock.sdc,no_clock); then \
+		echo "worst_paths passed a mode SDC without clocks"; exit 1; fi
+	grep -h "worst_paths: " $(FLOW_DIR)/logs/worst_paths_missing_sdc.log $(FLOW_DIR)/logs/worst_paths_empty_layout.log \
+		$(FLOW_DIR)/logs/worst_paths_no_clock.log
+
 # Every signal net of the final layout has wires; the self-test takes the wires of one net away.
 check-unrouted: $(FLOW_DIR)/final.def scripts/check_unrouted.tcl
 	mkdir -p $(FLOW_DIR)/logs
@@ -302,13 +333,17 @@ CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted
 	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
 	check-lane-paths-selftest
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-derivative
 
 ci:
-	$(MAKE) --output-sync=target -j2 ci-function ci-layout
+	$(MAKE) --output-sync=target -j3 ci-function ci-layout ci-derivative
 
 ci-function:
 	$(MAKE) $(CI_FUNCTION)
+
+# the derivative's bench, coverage and mutants; the model's tests and the unit tests serve both levels
+ci-derivative:
+	$(MAKE) LEVEL=sagato_rcp_t1 function
 
 ci-layout:
 	$(MAKE) synth gds
