@@ -36,18 +36,25 @@ def run(command, log, timeout, cwd=None):
     return result.returncode
 
 
+# the level from LEVEL and HIERARCHY_PREFIX, as the Makefile exports them: its design file and instance prefix
 def design():
-    settings = json.loads((ROOT / "design.json").read_text())
+    if "HIERARCHY_PREFIX" not in os.environ:
+        raise JobError("HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)")
+    level = os.environ.get("LEVEL", "sagato_rcp")
+    level_config = ROOT / "signoff" / f"{level}.toml"
+    if not level_config.is_file():
+        raise JobError(f"no configuration {level_config} for level {level}")
+    level_settings = tomllib.loads(level_config.read_text())
+    prefix = level_settings.get("vars", {}).get("prefix")
+    if prefix != os.environ["HIERARCHY_PREFIX"]:
+        raise JobError(f"HIERARCHY_PREFIX is '{os.environ['HIERARCHY_PREFIX']}', {level_config.name} gives '{prefix}'")
+    settings = json.loads((ROOT / level_settings["design"]).read_text())
     config = tomllib.loads(CONFIG.read_text())
     inserted = config.get("inserted", [])
     if len(inserted) != 1:
         raise JobError(f"expected one [[inserted]] entry in {CONFIG.name}")
-    sources = []
-    for line in (ROOT / "rtl" / "files.f").read_text().splitlines():
-        line = line.strip()
-        if line and not line.startswith(("#", "//")):
-            sources.append(real(ROOT / line))
-    return settings, inserted[0], sources
+    sources = [real(ROOT / path) for path in settings["files"]]
+    return settings, inserted[0], sources, prefix
 
 
 def libraries(macros):
@@ -91,8 +98,8 @@ def strip_ports(source, target, top, patterns):
 
 # Spare flip-flops that a metal-only ECO took get the names of the RTL registers that they hold, so that the
 # prover pairs them by name as it does the others. Registers stay free in the job, so names guide the search and
-# prove nothing.
-def rename_registers(path, pairs_file):
+# prove nothing. The pairs name registers below the level's prefix.
+def rename_registers(path, pairs_file, prefix):
     text = path.read_text()
     pairs = []
     for line in Path(pairs_file).read_text().splitlines():
@@ -101,7 +108,7 @@ def rename_registers(path, pairs_file):
             continue
         if len(words) != 2:
             raise JobError(f"{pairs_file}: expected an instance and a register in '{line}'")
-        instance, register = words
+        instance, register = words[0], prefix + words[1]
         pattern = re.compile(rf"^(\s*\S+\s+){re.escape(instance)}(\s*\()", re.M)
         if len(pattern.findall(text)) != 1:
             raise JobError(f"{pairs_file}: instance {instance} is not in {path.name} once")
@@ -111,6 +118,15 @@ def rename_registers(path, pairs_file):
         raise JobError(f"{pairs_file} names no register")
     path.write_text(text)
     return pairs
+
+
+# every register that a pair names must be one of the reference
+def check_registers(reference, pairs):
+    text = reference.read_text()
+    for pair in pairs:
+        register = pair.split("=", 1)[1]
+        if not re.search(r"\\" + re.escape(re.sub(r"\[\d+\]$", "", register)) + r"[\s\[]", text):
+            raise JobError(f"register {register} matches no register of the reference {reference.name}")
 
 
 # Self-test: the gate in front of the data pin of a register that drives an output port, through buffers alone,
@@ -176,7 +192,7 @@ def main():
         netlist = real(arguments.netlist)
         if not netlist.is_file():
             raise JobError(f"no netlist {netlist}")
-        settings, inserted, sources = design()
+        settings, inserted, sources, prefix = design()
         top = settings["top"]
         clocks = [clock["port"] for clock in settings["clocks"]]
         libs = libraries(settings["macros"])
@@ -196,7 +212,10 @@ def main():
         patterns = inserted.get("ports", [])
         started = time.time()
         removed = strip_ports(netlist, inputs / "net.v", top, patterns)
-        renamed = rename_registers(inputs / "net.v", arguments.registers) if arguments.registers else []
+        renamed = rename_registers(inputs / "net.v", arguments.registers, prefix) if arguments.registers else []
+        if arguments.selftest:
+            gate, flop = break_gate(inputs / "net.v", arguments.selftest_port)
+            print(f"self-test: {gate} in front of {flop}")
         command = ["gatesyn", "ref", "--top", top]
         for lib in libs:
             command += ["--lib", str(lib)]
@@ -210,10 +229,7 @@ def main():
         findings = (inputs / "findings.txt").read_text().splitlines()
         if any(line.startswith("stop") for line in findings):
             raise JobError(f"the reference stopped, see {inputs / 'findings.txt'}")
-
-        if arguments.selftest:
-            gate, flop = break_gate(inputs / "net.v", arguments.selftest_port)
-            print(f"self-test: {gate} in front of {flop}")
+        check_registers(inputs / "ref.v", renamed)
 
         # one key a line, nested lists one a line
         job = [
