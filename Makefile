@@ -170,16 +170,23 @@ check-clocks: $(FLOW_DIR)/final_check.spef scripts/check_clock_tree.tcl
 		tail -1 $(FLOW_DIR)/logs/check_clock_tree_$$mode.log; \
 	done; exit $$status
 
-# A clock-pin limit of 20 ps at the typical corner, and an SDC clock path limit of 30 ps, which the tree
-# can't meet, must each fail the check.
+# A clock-pin limit of 20 ps at the typical corner, an SDC clock path limit of 30 ps and a design-wide slew limit of
+# 30 ps, which the tree can't meet, and a port group that matches no port must each fail the check.
 check-clocks-selftest: $(FLOW_DIR)/final_check.spef scripts/check_clock_tree.tcl
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	printf 'set_max_transition -clock_path 0.030 [all_clocks]\n' > $(FLOW_DIR)/reports/tight_clock_path.sdc
+	printf 'set_max_transition 0.030 [current_design]\n' > $(FLOW_DIR)/reports/tight_design.sdc
 	if $(call check_clocks,func,_tight_pin,CLOCK_CHECK_SLEW_PS=20); then \
 		echo "check_clock_tree passed a clock-pin limit that the tree breaks"; exit 1; fi
 	if $(call check_clocks,func,_tight_sdc,CLOCK_CHECK_EXTRA_SDC=$(FLOW_DIR)/reports/tight_clock_path.sdc); then \
 		echo "check_clock_tree passed an SDC limit that the tree breaks"; exit 1; fi
+	if $(call check_clocks,func,_tight_design,CLOCK_CHECK_EXTRA_SDC=$(FLOW_DIR)/reports/tight_design.sdc); then \
+		echo "check_clock_tree passed a slew limit that the tree breaks"; exit 1; fi
+	if $(call check_clocks,func,_no_match,CLOCK_CHECK_PORTS='rx_* no_such_port*'); then \
+		echo "check_clock_tree passed a port group that matches no port"; exit 1; fi
 	grep -c "^FAIL" $(FLOW_DIR)/reports/clock_tree_func_tight_pin.rpt $(FLOW_DIR)/reports/clock_tree_func_tight_sdc.rpt
+	grep -m1 "^FAIL .*slew limit of the libraries or the SDC broken" $(FLOW_DIR)/reports/clock_tree_func_tight_design.rpt
+	grep "^FAIL port group no_such_port\* matches no port" $(FLOW_DIR)/reports/clock_tree_func_no_match.rpt
 
 # lane enable and NCO word paths at both corners, on the wires extracted for the clock tree check
 define check_lane_paths
@@ -197,7 +204,7 @@ check-lane-paths: $(FLOW_DIR)/final_check.spef scripts/check_lane_paths.tcl
 # matches nothing, must each fail the check.
 check-lane-paths-selftest: $(FLOW_DIR)/final_check.spef scripts/check_lane_paths.tcl
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	printf 'set_multicycle_path 2 -setup -through [get_pins {u_fit.staged_valid*/Q}]\n' > $(FLOW_DIR)/reports/advance_multicycle.sdc
+	printf 'set_multicycle_path 2 -setup -through [get_pins {$(HIERARCHY_PREFIX)u_fit.staged_valid*/Q}]\n' > $(FLOW_DIR)/reports/advance_multicycle.sdc
 	if $(call check_lane_paths,_multicycle,LANE_CHECK_EXTRA_SDC=$(FLOW_DIR)/reports/advance_multicycle.sdc); then \
 		echo "check_lane_paths passed a multicycle path on the lane advance"; exit 1; fi
 	if $(call check_lane_paths,_no_match,LANE_CHECK_WORDS='u_fit.staged_theta* u_fit.no_such_word*'); then \
@@ -254,7 +261,7 @@ check-unrouted-selftest: $(FLOW_DIR)/final.def scripts/check_unrouted.tcl
 # FIXED placement and tied inputs. The spares that the ECO took are left out, and the reach of the rest is
 # reported. The self-test takes away the group whose loss leaves the largest hole, and moves
 # one spare to PLACED, in copies under spares_selftest.
-check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl $(ECO_FILE)
+check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl flow/levels/$(LEVEL).tcl $(ECO_FILE)
 	mkdir -p $(FLOW_DIR)/logs
 	python3 scripts/check_spares.py $(if $(ECO_FILE),--eco $(ECO_FILE)) $< > $(FLOW_DIR)/logs/check_spares.log 2>&1 \
 		|| (grep "^FAIL" $(FLOW_DIR)/logs/check_spares.log | head -20; tail -1 $(FLOW_DIR)/logs/check_spares.log; exit 1)
@@ -262,11 +269,12 @@ check-spares: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl $(
 	tail -1 $(FLOW_DIR)/logs/check_spares.log
 
 # on a layout whose spares are all free
-check-spares-selftest: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl
+check-spares-selftest: $(FLOW_DIR)/final.def scripts/check_spares.py flow/settings.tcl flow/levels/$(LEVEL).tcl
 	mkdir -p $(FLOW_DIR)/logs
 	python3 scripts/check_spares.py --selftest --out $(FLOW_DIR)/spares_selftest $< \
 		> $(FLOW_DIR)/logs/check_spares_selftest.log 2>&1 || (tail -8 $(FLOW_DIR)/logs/check_spares_selftest.log; exit 1)
 	grep "^selftest: .*caught" $(FLOW_DIR)/logs/check_spares_selftest.log
+	grep "^selftest: no_such_spare: exit 1, caught" $(FLOW_DIR)/logs/check_spares_selftest.log
 	tail -1 $(FLOW_DIR)/logs/check_spares_selftest.log
 
 # The final pins equal the pin file shape for shape; the self-test moves one pin by a track.
@@ -294,11 +302,22 @@ check-topmetal2: $(FLOW_DIR)/$(DESIGN).gds scripts/check_topmetal2.py
 	$(PYTHON) scripts/check_topmetal2.py --selftest
 	$(PYTHON) scripts/check_topmetal2.py --top $(DESIGN) $<
 
-check-floorplan: $(FLOW_DIR)/4_place.odb
+# Cells, spares and SRAMs of the routed layout over the core, at 66% within 1%; the self-test takes a tenth of the
+# cells away. sagato_rcp's outline was frozen before this rule (signoff/pending).
+.PHONY: check-utilization
+check-utilization: $(FLOW_DIR)/final.def scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --routed $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --routed-selftest $(FLOW_DIR)/final.def | grep "^selftest: a tenth of the cells taken away: caught"
+
+check-floorplan: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.py flow/levels/$(LEVEL).tcl
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/4_place.def
 
-check-floorplan-selftest: $(FLOW_DIR)/4_place.odb
-	python3 scripts/check_floorplan.py --selftest $(FLOW_DIR)/4_place.def
+check-floorplan-selftest: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.py flow/levels/$(LEVEL).tcl
+	mkdir -p $(FLOW_DIR)/logs
+	python3 scripts/check_floorplan.py --selftest $(FLOW_DIR)/4_place.def > $(FLOW_DIR)/logs/check_floorplan_selftest.log 2>&1 \
+		|| (tail -10 $(FLOW_DIR)/logs/check_floorplan_selftest.log; exit 1)
+	grep "^selftest: a store of the plan that matches no macro: caught" $(FLOW_DIR)/logs/check_floorplan_selftest.log
+	tail -1 $(FLOW_DIR)/logs/check_floorplan_selftest.log
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -326,7 +345,8 @@ check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs --design $(DESIGN)
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
-CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture prove-release prove-release-selftest
+CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture prove-release prove-release-selftest \
+	power-breakdown-selftest
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
 	check-pins check-pins-selftest check-spares check-spares-selftest \
 	layout-signoff equiv equiv-selftest \
@@ -361,8 +381,10 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
-	check-lane-paths-selftest mutant-tests prove-capture prove-release prove-release-selftest
+	check-lane-paths-selftest mutant-tests prove-capture power-breakdown-selftest $(LEVEL_CHECKS)
 SIGNOFF_FLAGS ?=
+# what one level alone has: sagato_rcp's proof against release 1.2, the derivative's routed utilization
+LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-selftest,check-utilization)
 
 signoff:
 	$(MAKE) synth gds
@@ -395,16 +417,28 @@ scan-sim: $(CHECK_NETLIST) $(ECO_FILE)
 	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" $(CHECK_NETLIST) $(if $(ECO_FILE),--eco $(ECO_FILE)) \
 		--out $(CHECK_DIR)/scan_shift --jobs $(CHECK_THREADS)
 
+# a broken chain, and a spare prefix that matches no cell, must each fail
 scan-sim-selftest: $(CHECK_NETLIST) $(ECO_FILE)
 	python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" --selftest $(CHECK_NETLIST) $(if $(ECO_FILE),--eco $(ECO_FILE)) \
 		--out $(CHECK_DIR)/scan_shift_selftest --jobs $(CHECK_THREADS)
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/scan_shift_sim.py --simulator "$(SCAN_SHIFT_SIM)" --spare-prefix no_such_spare_ $(CHECK_NETLIST) \
+		--out $(CHECK_DIR)/scan_shift_no_match --jobs $(CHECK_THREADS) > $(CHECK_DIR)/scan_shift_no_match.log 2>&1; then \
+		echo "scan_shift_sim passed a spare prefix that matches no cell"; exit 1; fi
+	grep "^SCAN SHIFT FAIL: spare prefix no_such_spare_ matches no cell" $(CHECK_DIR)/scan_shift_no_match.log
 
 four-state: $(CHECK_NETLIST)
 	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIM)" --out $(CHECK_DIR)/four_state/rtl
 	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIM)" --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/four_state/netlist
 
+# an unknown output after reset, and a netlist without the level's top, must each fail
 four-state-selftest:
 	python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIM)" --selftest --out $(CHECK_DIR)/four_state/selftest
+	mkdir -p $(CHECK_DIR)/four_state
+	if python3 scripts/four_state_sim.py --simulator "$(FOUR_STATE_SIM)" --netlist scripts/scan_shift_sim.v \
+		--out $(CHECK_DIR)/four_state/no_top > $(CHECK_DIR)/four_state/no_top.log 2>&1; then \
+		echo "four_state_sim passed a netlist without the top"; exit 1; fi
+	grep "^FOUR STATE FAIL: no module $(DESIGN) in" $(CHECK_DIR)/four_state/no_top.log
 
 # the spare flip-flops that a metal-only ECO took, paired by name with the RTL registers that they hold
 ECO_REGISTERS ?=
@@ -415,9 +449,14 @@ equiv: $(CHECK_NETLIST) $(ECO_REGISTERS)
 
 # The broken gate feeds a register-port output register, which a few aclk cycles after reset show; one in front of
 # u_ctrl.freq[0] or m_axis_tvalid differs only after a whole radial, and the prover gave no answer there.
+# A port pattern that matches no gate's register must fail too.
 equiv-selftest: $(CHECK_NETLIST) $(ECO_REGISTERS)
 	$(EQUIVALENCE) --selftest --selftest-port 's_axil_*' $(CHECK_NETLIST) \
 		$(if $(ECO_REGISTERS),--registers $(ECO_REGISTERS)) --out $(CHECK_DIR)/equiv_selftest --threads $(CHECK_THREADS)
+	if $(EQUIVALENCE) --selftest --selftest-port 'no_such_port*' $(CHECK_NETLIST) --out $(CHECK_DIR)/equiv_no_match \
+		--threads $(CHECK_THREADS) > $(CHECK_DIR)/equiv_no_match.log 2>&1; then \
+		echo "the equivalence self-test passed a port pattern that matches nothing"; exit 1; fi
+	grep "^EQUIVALENCE FAIL: no gate of a dual pair drives" $(CHECK_DIR)/equiv_no_match.log
 
 # The register port reaches commit_seen and clear6_seen in one aclk period (constraints/func.sdc), at TRIPS = 2 and
 # at TRIPS = 1. The proof fails, as it must, with aclk rising on the other clk edges.
@@ -445,6 +484,12 @@ prove-release:
 prove-release-selftest:
 	python3 scripts/prove_release.py --base $(RELEASE_BASE) --kit $(KIT_DIR) --out $(PROVE_RELEASE_DIR)/selftest \
 		--jobs 4 --timeout 1800 --selftest
+
+# The power breakdown's units below the level's prefix; a unit that matches no instance, a wrong prefix and
+# tables that do not add up must each fail.
+.PHONY: power-breakdown-selftest
+power-breakdown-selftest:
+	python3 scripts/power_breakdown.py --selftest
 
 # unit tests and proofs of the mutants that the bench can't see, each on the RTL and on its patched copy
 .PHONY: mutant-tests

@@ -304,6 +304,20 @@ A region that keeps each FIFO entry's 128 registers together would also
 shorten the branches, but it works against the data flow of the read
 multiplexer and was not considered further.
 
+In the derivative
+-----------------
+
+``sagato_rcp_t1`` keeps the same gates and the same tree builder settings. Its
+floorplan (``runs/floorplan_t1.rst``) puts the velocity store in the south row
+at the east end, so that the record FIFO's 2,048 registers stand in open rows
+above it (x 1,766 to 2,323 um, y 249 to 1,028 um) with no SRAM among them. The
+16 gates land at their registers' centroid, at (2,040 to 2,108, 624 to 643)
+um, with nothing to push them aside. The ``clk`` skew of ``make check-clocks``
+on the derivative's layout is 175 ps at the slow corner and 95 ps at the fast
+one, below release 1.2's 240 ps, so the gates were not split. The branches are
+still wide (557 by 779 um for the FIFO), and splitting them stays the remedy
+should a later floorplan put an SRAM among a gate's registers.
+
 Not checked
 -----------
 

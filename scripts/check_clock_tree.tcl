@@ -1,4 +1,8 @@
-# Run as the Makefile's check-clocks does, with the CLOCK_CHECK_ variables below in the environment.
+# Run as the Makefile's check-clocks does, with LEVEL, HIERARCHY_PREFIX and the CLOCK_CHECK_ variables below in the
+# environment.
+if {![info exists ::env(HIERARCHY_PREFIX)]} {
+    error "check_clock_tree: HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)"
+}
 source flow/settings.tcl
 set_thread_count $threads
 
@@ -43,7 +47,7 @@ set register_share 0.02
 set register_reach 0.300
 set macro_share 0.03
 set macro_reach 0.500
-set port_groups {rx_* trig_* afc_* m_axis_* s_axil_* scan_in* scan_out*}
+set port_groups [setting CLOCK_CHECK_PORTS {rx_* trig_* afc_* m_axis_* s_axil_* scan_in* scan_out*}]
 
 # views and corners
 read_lef $tech_lef
@@ -230,13 +234,17 @@ proc port_registers {bterm} {
 set group_pins {}
 foreach pattern $port_groups {
     set pins {}
+    set ports 0
     foreach bterm [$block getBTerms] {
         if {![string match $pattern [$bterm getName]]} continue
+        incr ports
         foreach pin [port_registers $bterm] {
             dict set pins $pin 1
         }
     }
-    if {![dict size $pins]} {
+    if {!$ports} {
+        fail "port group $pattern matches no port"
+    } elseif {![dict size $pins]} {
         fail "port group $pattern reaches no register"
     }
     dict set group_pins $pattern [dict keys $pins]
@@ -326,7 +334,12 @@ foreach corner $check_corners {
     note "$corner: worst slew [format %.3f $worst_tree] ns in the tree, [format %.3f $worst_sink] ns at clock pins"
 
     # the libraries' slew limits at each pin of the clock network
-    sta::with_output_to_variable violations { report_check_types -max_slew -violators -scenes $corner }
+    # The report runs in a scope of its own, so the command is built here with the corner in it.
+    set command [list report_check_types -max_slew -violators -scenes $corner]
+    if {[catch {sta::with_output_to_variable violations $command} message]} {
+        fail "$corner: the slew report did not run: $message"
+        set violations ""
+    }
     set over 0
     foreach line [split $violations \n] {
         if {![string match "*VIOLATED*" $line]} continue
@@ -334,7 +347,7 @@ foreach corner $check_corners {
         if {$pin eq ""} {
             fail "$corner: unread line of the slew report: $line"
         } elseif {[dict exists $pins $pin]} {
-            fail "$corner: slew limit of the libraries broken at [lindex $line 0]"
+            fail "$corner: slew limit of the libraries or the SDC broken at [lindex $line 0]"
             incr over
         }
     }

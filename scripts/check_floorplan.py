@@ -3,11 +3,15 @@
 
 Usage: check_floorplan.py PLACED.def
        check_floorplan.py --selftest PLACED.def
+
+LEVEL and HIERARCHY_PREFIX in the environment name the level, as the Makefile exports them.
 """
 
+import os
 import re
 import subprocess
 import sys
+import tomllib
 
 SETTINGS = "flow/settings.tcl"
 
@@ -21,15 +25,22 @@ PIN_SIDES = {
     "right": ["m_axis_*"],
     "bottom": ["s_axil_*", "trig_*", "clk", "aclk", "rst_n", "aresetn", "scan_en", "test_mode", "scan_in*", "scan_out*"],
 }
-TRIP_ROWS = {1: ("north", "N"), 2: ("south", "FS")}
-CORRELATOR_STORES = ["u_prev", "u_acc_a", "u_acc_b"]
-ROW_START_UM = 380.0
+ROW_ORIENTATIONS = {"north": "N", "south": "FS"}
 MACRO_SPACING_UM = 40.0
 SCAN_CHAINS = 16
+# routed utilization, against the outline's 66%
+ROUTED_BAND_PCT = 1.0
 TOLERANCE_UM = 1.0
 
+# the flow's orientation names in DEF
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
+
+# tclsh keeps going after an error in a script read from its input, so the settings are read under catch
 SETTINGS_DUMP = r"""
-source flow/settings.tcl
+if {[catch {source flow/settings.tcl} message]} {
+    puts stderr $message
+    exit 1
+}
 foreach name [info globals] {
     if {[string match tcl* $name] || $name in {env argv argv0 argc auto_path errorCode errorInfo}} continue
     if {[array exists $name]} continue
@@ -66,12 +77,25 @@ def tcl_list(text):
 
 
 def read_settings():
-    output = subprocess.run(["tclsh"], input=SETTINGS_DUMP, capture_output=True, text=True, check=True).stdout
+    result = subprocess.run(["tclsh"], input=SETTINGS_DUMP, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"flow/settings.tcl: {result.stderr.strip() or 'tclsh failed'}")
     settings = {}
-    for line in output.splitlines():
+    for line in result.stdout.splitlines():
         name, value = tcl_list(line)
         settings[name] = value
     return settings
+
+
+def die_limit(design):
+    """The level's bound on die area from its locked limits."""
+    path = f"signoff/{design}.limits.toml"
+    with open(path, "rb") as handle:
+        goals = tomllib.load(handle).get("goal", [])
+    bounds = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(bounds) != 1:
+        raise ValueError(f"{path} bounds die_area_um2 {len(bounds)} times, not once")
+    return float(bounds[0]), path
 
 
 def read_lef(paths):
@@ -186,6 +210,9 @@ def check(design, settings, cells):
         faults.append(f"die {die_width:.0f} x {die_height:.0f} um has an aspect ratio of {ratio:.2f}, not about 3:2")
     if die_width * die_height > DIE_MAX_UM2:
         faults.append(f"die area {die_width * die_height / 1e6:.2f} mm2 exceeds 7 mm2")
+    if die_width * die_height > settings["die_limit"]:
+        faults.append(f"die area {die_width * die_height:.0f} um2 exceeds {settings['die_limit']:.0f} um2 of "
+                      f"{settings['die_limit_file']}")
     if not design["row_boxes"]:
         faults.append("the layout has no rows")
         return faults, notes
@@ -222,12 +249,15 @@ def check(design, settings, cells):
 
     # macros
     macros = {}
+    unplaced = set()
     for name, component in design["components"].items():
         master = cells.get(component["master"])
         if not master or not master["class"].startswith("BLOCK"):
             continue
+        name = name.replace("\\", "")
         if component["location"] is None:
             faults.append(f"macro {name} is not placed")
+            unplaced.add(name)
             continue
         x, y, orientation = component["location"]
         width, height = master["size"]
@@ -235,27 +265,44 @@ def check(design, settings, cells):
             width, height = height, width
         macros[name] = {"box": (x, y, x + width, y + height), "orientation": orientation, "master": component["master"]}
 
-    trips = {}
-    skid = []
-    velocity = []
-    for name, macro in macros.items():
-        match = re.search(r"u_trip\\?\[(\d+)\\?\]", name)
-        if macro["master"] == settings["two_port_sram"]:
-            skid.append(name)
-        elif match:
-            trips.setdefault(int(match.group(1)), []).append(name)
-        else:
-            velocity.append(name)
+    # the level's arrangement, each store by its name below the prefix
+    prefix = settings["hierarchy_prefix"]
+    unplanned = set(macros)
 
-    for trip, names in enumerate((trips[index] for index in sorted(trips)), start=1):
-        if trip not in TRIP_ROWS:
-            faults.append(f"trip {trip} has no macro row in the plan")
+    def planned(store):
+        name = f"{prefix}{store}.u_mem"
+        if name not in macros:
+            if name not in unplaced:
+                faults.append(f"the plan names {store}, which matches no macro ({name})")
+            return None
+        unplanned.discard(name)
+        return name
+
+    spacing = float(settings["macro_spacing"])
+    if abs(spacing - MACRO_SPACING_UM) > TOLERANCE_UM:
+        faults.append(f"settings: macro_spacing is {spacing:g} um, the plan {MACRO_SPACING_UM:.0f}")
+    flow_orientations = tcl_list(settings["row_orientation"])
+    flow_orientations = dict(zip(flow_orientations[0::2], flow_orientations[1::2]))
+    rows = tcl_list(settings["macro_rows"])
+    if not rows or len(rows) % 3:
+        faults.append(f"settings: macro_rows is not a list of side, first x and stores: {settings['macro_rows']}")
+        rows = []
+    opening = None
+    for side, first_x, stores in zip(rows[0::3], rows[1::3], rows[2::3]):
+        stores = tcl_list(stores)
+        if side not in ROW_ORIENTATIONS:
+            faults.append(f"settings: macro row on the {side} side, the plan has rows north and south only")
             continue
-        side, orientation = TRIP_ROWS[trip]
+        orientation = ROW_ORIENTATIONS[side]
+        if ORIENTATIONS.get(flow_orientations.get(side)) != orientation:
+            faults.append(f"settings: row_orientation gives {side} {flow_orientations.get(side)}, the plan {orientation}")
+        names = [name for name in (planned(store) for store in stores) if name]
+        if len(names) != len(stores) or not names:
+            continue
         ordered = sorted(names, key=lambda name: macros[name]["box"][0])
-        stores = [next((store for store in CORRELATOR_STORES if f".{store}." in name), "") for name in ordered]
-        if stores != CORRELATOR_STORES:
-            faults.append(f"trip {trip} stores run {stores} from west to east, not {CORRELATOR_STORES}")
+        if ordered != names:
+            faults.append(f"{side} row runs {[name[len(prefix):-len('.u_mem')] for name in ordered]} from west to "
+                          f"east, not {stores}")
         for index, name in enumerate(ordered):
             box = macros[name]["box"]
             if macros[name]["orientation"] != orientation:
@@ -263,21 +310,30 @@ def check(design, settings, cells):
             edge = box[3] - core[3] if side == "north" else box[1] - core[1]
             if abs(edge) > TOLERANCE_UM:
                 faults.append(f"{name} is {edge:+.1f} um off the {side} edge of the core")
-            if index == 0 and abs(box[0] - ROW_START_UM) > TOLERANCE_UM:
-                faults.append(f"trip {trip} row starts at x = {box[0]:.1f} um, not {ROW_START_UM:.0f}")
             if index > 0:
                 gap = box[0] - macros[ordered[index - 1]]["box"][2]
                 if abs(gap - MACRO_SPACING_UM) > TOLERANCE_UM:
                     faults.append(f"{name} stands {gap:.1f} um from its neighbour, not {MACRO_SPACING_UM:.0f}")
+        west, east = macros[ordered[0]]["box"][0], macros[ordered[-1]]["box"][2]
+        if first_x == "east":
+            if abs(east - core[2]) > TOLERANCE_UM:
+                faults.append(f"{side} row ends at x = {east:.1f} um, not at the east edge of the core ({core[2]:.1f})")
+            start = west
+        else:
+            start = float(first_x)
+            if abs(west - start) > TOLERANCE_UM:
+                faults.append(f"{side} row starts at x = {west:.1f} um, not {start:.0f}")
+        if side == "south":
+            opening = start if opening is None else min(opening, start)
 
-    if len(skid) != 2:
-        faults.append(f"{len(skid)} skid buffer macros, not two")
-    else:
-        upper, lower = sorted(skid, key=lambda name: -macros[name]["box"][1])
+    upper, lower = planned(settings["skid_stores_upper"]), planned(settings["skid_stores_lower"])
+    if upper and lower:
+        if macros[upper]["box"][1] <= macros[lower]["box"][1]:
+            faults.append(f"skid store {upper} lies below {lower}")
         if macros[upper]["orientation"] != "N" or macros[lower]["orientation"] != "FS":
             faults.append(f"skid pair is {macros[upper]['orientation']} over {macros[lower]['orientation']}, "
                           "pins do not face the channel between them (N over FS)")
-        for name in skid:
+        for name in (upper, lower):
             if abs(macros[name]["box"][0] - core[0]) > TOLERANCE_UM:
                 faults.append(f"{name} is not against the west edge of the core")
         channel = (macros[lower]["box"][3], macros[upper]["box"][1])
@@ -286,11 +342,12 @@ def check(design, settings, cells):
                 if not channel[0] - 20 <= data["location"][1] <= channel[1] + 20:
                     faults.append(f"pin {pin} at y = {data['location'][1]:.1f} um is outside the skid channel "
                                   f"{channel[0]:.1f} to {channel[1]:.1f} um")
-    for name in velocity:
-        if abs(macros[name]["box"][2] - core[2]) > TOLERANCE_UM:
-            faults.append(f"velocity store {name} is not against the east edge of the core")
-    if not velocity:
-        faults.append("no velocity store found")
+    for store in tcl_list(settings["east_stores"]):
+        name = planned(store)
+        if name and abs(macros[name]["box"][2] - core[2]) > TOLERANCE_UM:
+            faults.append(f"store {name} is not against the east edge of the core")
+    for name in sorted(unplanned):
+        faults.append(f"macro {name} has no place in the plan")
 
     # keep-outs around the macros: no rows and no cells
     halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
@@ -328,7 +385,9 @@ def check(design, settings, cells):
     for side, patterns in PIN_SIDES.items():
         for pattern in patterns:
             wanted[pattern] = side
-    opening = float(settings["row_start_x"])
+    if opening is None:
+        faults.append("the plan has no south row, so the south-west opening has no east end")
+        opening = core[2]
     for pin, data in design["pins"].items():
         if data["use"] in ("POWER", "GROUND"):
             continue
@@ -517,6 +576,58 @@ def run(text, settings, cells):
     return check(read_def(text), settings, cells)
 
 
+def routed_utilization(text, cells):
+    """Cells, spares included, and macros over the core of a routed layout, without fill, decap and taps."""
+    design = read_def(text)
+    if not design["row_boxes"]:
+        raise ValueError("the layout has no rows")
+    row_height = float(read_settings()["row_height"])
+    core = (min(box[0] for box in design["row_boxes"]), min(box[1] for box in design["row_boxes"]),
+            max(box[2] for box in design["row_boxes"]), max(box[3] for box in design["row_boxes"]) + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cell_area = macro_area = 0.0
+    for component in design["components"].values():
+        master = cells.get(component["master"])
+        if master is None:
+            raise ValueError(f"no LEF for master {component['master']}")
+        if re.search(r"fill|decap|tap", component["master"]):
+            continue
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+        else:
+            cell_area += area
+    return 100.0 * (cell_area + macro_area) / core_area, cell_area, macro_area, core_area
+
+
+def check_routed(text, cells):
+    utilization, cell_area, macro_area, core_area = routed_utilization(text, cells)
+    print(f"note: routed utilization {utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros "
+          f"{macro_area / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2), target {UTILIZATION_PCT}% "
+          f"within {ROUTED_BAND_PCT:.0f}%")
+    return abs(utilization - UTILIZATION_PCT) <= ROUTED_BAND_PCT
+
+
+def routed_selftest(text, cells):
+    """A copy without every tenth standard cell must fall out of the band."""
+    if not check_routed(text, cells):
+        print("selftest: the layout itself fails, so the broken copy proves nothing")
+        return 1
+    start, end = text.index("\nCOMPONENTS"), text.index("END COMPONENTS")
+    kept = []
+    count = 0
+    for statement in re.split(r"(?=^\s*- )", text[start:end], flags=re.M):
+        master = re.match(r"\s*- \S+ (\S+)", statement)
+        if master and master.group(1).startswith("sg13g2_") and not re.search(r"fill|decap|tap", master.group(1)):
+            count += 1
+            if count % 10 == 0:
+                continue
+        kept.append(statement)
+    caught = not check_routed(text[:start] + "".join(kept) + text[end:], cells)
+    print(f"selftest: a tenth of the cells taken away: {'caught' if caught else 'MISSED'}")
+    return 0 if caught else 1
+
+
 def selftest(text, settings, cells):
     """Each broken copy of a passing layout must fail with its own message."""
     faults, _ = run(text, settings, cells)
@@ -526,19 +637,25 @@ def selftest(text, settings, cells):
     pin = re.search(r"- (rx_sample\[0\]) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.S)
     die_x = re.search(r"DIEAREA \( \S+ \S+ \) \( (\d+) ", text).group(1)
     moved_pin = text[:pin.start(2)] + die_x + text[pin.end(2):]
-    macro = re.search(r"(u_trip\\\[\d+\\\]\.u_corr\.u_prev\.u_mem \S+ \+ FIXED \( \S+ \S+ \) )N ", text)
-    flipped_macro = text[:macro.end(1)] + "FS" + text[macro.end(1) + 1:]
+    rows = tcl_list(settings["macro_rows"])
+    side, store = rows[0], tcl_list(rows[2])[0]
+    escaped = re.escape((settings["hierarchy_prefix"] + store + ".u_mem").replace("[", "\\[").replace("]", "\\]"))
+    macro = re.search(r"- (" + escaped + r" \S+ \+ FIXED \( \S+ \S+ \) )(N|FS) ", text)
+    flipped = "FS" if macro.group(2) == "N" else "N"
+    flipped_macro = text[:macro.start(2)] + flipped + text[macro.end(2):]
+    missing = dict(settings, skid_stores_upper="u_skid.u_no_such_ram")
     cut = re.search(r"\( (\S+) SCD \)", text[text.index("\nNETS"):])
     cut_start = text.index("\nNETS") + cut.start()
     cut_chain = text[:cut_start] + text[cut_start + len(cut.group(0)):]
     cases = [
-        ("rx_sample[0] moved to the east edge", moved_pin, "pin rx_sample[0] is on the right edge"),
-        ("trip 1 previous-pulse store flipped", flipped_macro, "its row wants N"),
-        ("one scan input pin cut off", cut_chain, "does not reach scan_out"),
+        ("rx_sample[0] moved to the east edge", moved_pin, settings, "pin rx_sample[0] is on the right edge"),
+        (f"first store of the {side} row flipped", flipped_macro, settings, f"its row wants {macro.group(2)}"),
+        ("one scan input pin cut off", cut_chain, settings, "does not reach scan_out"),
+        ("a store of the plan that matches no macro", text, missing, "u_skid.u_no_such_ram, which matches no macro"),
     ]
     failed = 0
-    for title, broken, expected in cases:
-        faults, _ = run(broken, settings, cells)
+    for title, broken, plan, expected in cases:
+        faults, _ = run(broken, plan, cells)
         caught = any(expected in fault for fault in faults)
         print(f"selftest: {title}: {'caught' if caught else 'MISSED'}")
         for fault in faults[:3]:
@@ -548,19 +665,37 @@ def selftest(text, settings, cells):
 
 
 def main(arguments):
-    if len(arguments) == 2 and arguments[0] == "--selftest":
-        mode, path = "selftest", arguments[1]
+    if len(arguments) == 2 and arguments[0] in ("--selftest", "--routed", "--routed-selftest"):
+        mode, path = arguments[0].lstrip("-"), arguments[1]
     elif len(arguments) == 1:
         mode, path = "check", arguments[0]
     else:
         print(__doc__)
         return 2
-    settings = read_settings()
+    if "HIERARCHY_PREFIX" not in os.environ:
+        print("floorplan check: FAIL, HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)")
+        return 1
+    try:
+        settings = read_settings()
+        settings["die_limit"], settings["die_limit_file"] = die_limit(settings["design"])
+    except (OSError, ValueError, KeyError) as error:
+        print(f"floorplan check: FAIL, {error}")
+        return 1
     cells = read_lef(lef_paths(settings))
     with open(path) as handle:
         text = handle.read()
     if mode == "selftest":
         return selftest(text, settings, cells)
+    if mode in ("routed", "routed-selftest"):
+        try:
+            if mode == "routed-selftest":
+                return routed_selftest(text, cells)
+            passed = check_routed(text, cells)
+        except ValueError as error:
+            print(f"routed utilization: FAIL, {error}")
+            return 1
+        print(f"routed utilization: {'PASS' if passed else 'FAIL'} on {path}")
+        return 0 if passed else 1
     faults, notes = run(text, settings, cells)
     for note in notes:
         print(f"note: {note}")

@@ -1,4 +1,8 @@
-# Run as the Makefile's check-lane-paths does, with the LANE_CHECK_ variables below in the environment.
+# Run as the Makefile's check-lane-paths does, with LEVEL, HIERARCHY_PREFIX and the LANE_CHECK_ variables below in
+# the environment. The patterns are given below the level's instance prefix.
+if {![info exists ::env(HIERARCHY_PREFIX)]} {
+    error "check_lane_paths: HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)"
+}
 source flow/settings.tcl
 set_thread_count $threads
 
@@ -16,8 +20,14 @@ set mode_sdc [setting LANE_CHECK_SDC]
 set report_file [setting LANE_CHECK_REPORT]
 set spef_file [setting LANE_CHECK_SPEF]
 set extra_sdc [setting LANE_CHECK_EXTRA_SDC none]
-set lane_pattern [setting LANE_CHECK_LANES u_trip*.u_lane]
-set word_patterns [setting LANE_CHECK_WORDS {u_fit.staged_theta* u_fit.staged_freq* u_ctrl.freq*}]
+proc literal {text} {
+    string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $text
+}
+set lane_given [setting LANE_CHECK_LANES u_trip*.u_lane]
+set lane_pattern [literal $hierarchy_prefix]$lane_given
+set word_given [setting LANE_CHECK_WORDS {u_fit.staged_theta* u_fit.staged_freq* u_ctrl.freq*}]
+set word_patterns [lmap pattern $word_given { string cat [literal $hierarchy_prefix] $pattern }]
+set below [expr {$hierarchy_prefix eq "" ? "" : " (prefix $hierarchy_prefix)"}]
 set nco_patterns [setting LANE_CHECK_NCO {phase_acc* nco_phase0* nco_phase1*}]
 set phase_patterns [setting LANE_CHECK_PHASE {phase_acc*}]
 foreach file [list $def_file $mode_sdc] {
@@ -113,7 +123,7 @@ foreach reg [all_registers] {
     lappend lane_regs $reg
 }
 if {![dict size $lanes]} {
-    fail "lane pattern $lane_pattern matches no register"
+    fail "lane pattern $lane_given matches no register$below"
     finish
 }
 
@@ -148,9 +158,6 @@ dict for {start count} $reach {
 note "lanes: [join [dict keys $lanes] {, }], [llength $lane_regs] registers"
 note "advance decided by [llength $deciders] registers: [join [lsort $deciders] {, }]"
 
-proc literal {text} {
-    string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $text
-}
 proc matching {names patterns} {
     lmap name $names {
         set hit 0
@@ -195,10 +202,10 @@ set lane_names [dict keys $sources]
 add_group advance $deciders [ends_from $deciders $lane_names]
 
 set words {}
-foreach pattern $word_patterns {
+foreach pattern $word_patterns given $word_given {
     set found [matching $register_names [list $pattern]]
     if {![llength $found]} {
-        fail "word register pattern $pattern matches nothing"
+        fail "word register pattern $given matches nothing$below"
     }
     lappend words {*}$found
 }

@@ -703,10 +703,15 @@ def selftest(args, plan, cells, layout, result):
     command = [sys.executable, os.path.abspath(__file__), "--settings", args.settings, "--step", str(args.step)]
     if args.clock_net_prefix:
         command += ["--clock-net-prefix", args.clock_net_prefix]
+
+    # the layout itself under a spare prefix that matches no component
+    unmatched_path = os.path.join(args.out, "no_such_spare")
+    expected[unmatched_path] = "FAIL no spare cells (no component named no_such_spare_*)"
     runs = {}
     for path in expected:
         log = open(os.path.splitext(path)[0] + ".log", "w")
-        runs[path] = (subprocess.Popen(command + [path], stdout=log, stderr=subprocess.STDOUT), log)
+        arguments = ["--spare-prefix", "no_such_spare_", args.def_file] if path == unmatched_path else [path]
+        runs[path] = (subprocess.Popen(command + arguments, stdout=log, stderr=subprocess.STDOUT), log)
     missed = 0
     for path, line in expected.items():
         process, log = runs[path]
@@ -722,8 +727,8 @@ def selftest(args, plan, cells, layout, result):
     if missed:
         print(f"check_spares: FAIL, selftest: {missed} of {len(expected)} broken copies not caught")
         return 1
-    print(f"check_spares: PASS, selftest: group {group} removed, {placed} PLACED and {ungated} off its group "
-          f"clock each fail the check")
+    print(f"check_spares: PASS, selftest: group {group} removed, {placed} PLACED, {ungated} off its group "
+          f"clock and a spare prefix that matches nothing each fail the check")
     return 0
 
 
@@ -737,6 +742,7 @@ def main():
     parser.add_argument("--eco", action="append", default=[], metavar="FILE",
                         help="a metal-only ECO file applied to the layout: the spares that it takes may be "
                         "connected, and the reach is reported without them")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, in place of the settings' spare_prefix")
     parser.add_argument("--selftest", action="store_true", help="check broken copies, which must fail")
     parser.add_argument("--out", help="folder of the selftest copies")
     args = parser.parse_args()
@@ -745,9 +751,15 @@ def main():
     if args.selftest and args.eco:
         parser.error("--selftest works on a layout without ECO")
 
+    if "HIERARCHY_PREFIX" not in os.environ:
+        print("check_spares: FAIL, HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)")
+        return 1
+
     start = time.time()
     try:
         plan = read_settings(args.settings)
+        if args.spare_prefix:
+            plan["prefix"] = args.spare_prefix
         cells, sites = read_lef(plan["cell_lef"])
         layout = read_def(args.def_file, plan["prefix"], cells)
         layout["sites"] = sites

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shlex
@@ -20,6 +21,25 @@ class CheckError(Exception):
     pass
 
 
+def read_level():
+    """The level's top, RTL files and bench cases, from its configuration and design file."""
+    if "HIERARCHY_PREFIX" not in os.environ:
+        raise CheckError("HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)")
+    level = os.environ.get("LEVEL", "sagato_rcp")
+    config = ROOT / "signoff" / f"{level}.toml"
+    if not config.is_file():
+        raise CheckError(f"no configuration {config} for level {level}")
+    settings = tomllib.loads(config.read_text())
+    prefix = settings.get("vars", {}).get("prefix")
+    if prefix != os.environ["HIERARCHY_PREFIX"]:
+        raise CheckError(f"HIERARCHY_PREFIX is '{os.environ['HIERARCHY_PREFIX']}', {config.name} gives '{prefix}'")
+    design = json.loads((ROOT / settings["design"]).read_text())
+    cases = design["bench"]["data"]
+    if len(cases) != 1:
+        raise CheckError(f"{settings['design']} gives {len(cases)} folders of bench cases, not one")
+    return design["top"], [ROOT / path for path in design["files"]], ROOT / cases[0]
+
+
 def kit_models():
     try:
         pdk_root = os.environ["PDK_ROOT"]
@@ -34,15 +54,6 @@ def kit_models():
         if not path.is_file():
             raise CheckError(f"missing model {path}")
     return libraries, macros
-
-
-def rtl_sources():
-    sources = []
-    for line in (ROOT / "rtl" / "files.f").read_text().splitlines():
-        line = line.strip()
-        if line and not line.startswith(("#", "//")):
-            sources.append(ROOT / line)
-    return sources
 
 
 # self-test: the register block with the write response's reset taken out
@@ -60,7 +71,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, to which -f LIST and plusargs are added")
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", help="run this netlist in place of the RTL")
-    parser.add_argument("--case", default="stream", help="testbench case whose input words are replayed")
+    parser.add_argument("--case", default="stream", help="testbench case of the level whose input words are replayed")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--selftest", action="store_true", help="leave a register without reset and expect a failure")
     arguments = parser.parse_args()
@@ -70,6 +81,7 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
 
     try:
+        top, sources, cases = read_level()
         libraries, macros = kit_models()
         if arguments.netlist:
             netlist = Path(arguments.netlist).resolve()
@@ -77,21 +89,24 @@ def main():
                 raise CheckError(f"no netlist {netlist}")
             design = [netlist]
         else:
-            design = rtl_sources()
+            design = sources
             if arguments.selftest:
                 copy = unreset_copy(out_dir)
                 design = [copy if path == ROOT / REGISTERS else path for path in design]
         for path in design + [BENCH]:
             if not path.is_file():
                 raise CheckError(f"missing source {path}")
+        if not any(re.search(rf"^\s*module\s+{top}\b", path.read_text(), re.M) for path in design):
+            raise CheckError(f"no module {top} in {design[0] if arguments.netlist else 'the RTL files of the level'}")
 
-        stimulus = ROOT / "tests" / "cases" / arguments.case / "stim.hex"
+        stimulus = cases / arguments.case / "stim.hex"
         if not stimulus.is_file():
             raise CheckError(f"no stimulus {stimulus}")
         words = [line for line in stimulus.read_text().splitlines() if line.strip() and not line.startswith("//")]
 
         file_list = out_dir / "files.f"
-        lines = [f"-v {path}" for path in libraries] + [str(path) for path in macros + design + [BENCH]]
+        lines = [f"-v {path}" for path in libraries] + [f"+define+FOUR_STATE_TOP={top}"]
+        lines += [str(path) for path in macros + design + [BENCH]]
         file_list.write_text("\n".join(lines) + "\n")
         command = shlex.split(arguments.simulator) + ["-f", str(file_list), f"+stim={stimulus}",
                                                       f"+stim_cycles={len(words)}"]
@@ -109,7 +124,7 @@ def main():
 
         output = log.read_text().splitlines()
         bench = [line for line in output if re.match(r"(UNKNOWN|FOUR STATE|cycles \d)", line)]
-        print(f"{'netlist ' + str(design[0]) if arguments.netlist else 'RTL'}, case {arguments.case}, "
+        print(f"{'netlist ' + str(design[0]) if arguments.netlist else 'RTL'} of {top}, case {arguments.case}, "
               f"{seconds:.0f} s, log {log}")
         print("\n".join(bench))
         passed = result.returncode == 0 and "FOUR STATE PASS" in bench

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the level's top, which four_state_sim.py names; both levels have the same ports
+`ifndef FOUR_STATE_TOP
+`define FOUR_STATE_TOP sagato_rcp
+`endif
+
 module four_state_sim;
 
   localparam real CLK_NS = 8.0;
@@ -47,7 +52,7 @@ module four_state_sim;
   logic [15:0] scan_in = 'x;
   logic [15:0] scan_out;
 
-  sagato_rcp dut (
+  `FOUR_STATE_TOP dut (
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),

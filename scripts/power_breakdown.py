@@ -6,8 +6,13 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
+from pathlib import Path
 
-UNITS = [
+ROOT = Path(__file__).resolve().parent.parent
+
+# units by name below the level's instance prefix; the spares sit at the top of every level
+LEVEL_UNITS = [
     ("skid buffer", "u_skid."),
     ("burst fitter", "u_fit."),
     ("lane control", "u_ctrl."),
@@ -23,10 +28,14 @@ UNITS = [
     ("reset synchronizers", "u_rst_"),
     ("spares", "spare_"),
 ]
+TOP_UNITS = {"spares"}
+LEVEL_TRIPS = {"sagato_rcp": 2, "sagato_rcp_t1": 1}
 CLOCK_TREE = "clock tree"
 NO_REGISTER = "left over, reaches no register"
 NO_PINS = "fill cells, no signal pins"
-UNIT_ORDER = [name for name, _ in UNITS] + [CLOCK_TREE, NO_REGISTER, NO_PINS]
+# the units of the level under study, set by main
+UNITS = []
+UNIT_ORDER = []
 TOLERANCE = 1e-3
 MEMORY_PORTS = ("A_", "B_")
 
@@ -316,6 +325,43 @@ def read_clock_share(path):
     return flops, design
 
 
+# units of the level
+
+def read_level():
+    """The level and its instance prefix, which must be the one that its configuration gives."""
+    if "HIERARCHY_PREFIX" not in os.environ:
+        raise Unreadable("HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)")
+    level = os.environ.get("LEVEL", "sagato_rcp")
+    config = ROOT / "signoff" / f"{level}.toml"
+    if not config.is_file():
+        raise Unreadable(f"no configuration {config} for level {level}")
+    prefix = tomllib.loads(config.read_text()).get("vars", {}).get("prefix")
+    if prefix != os.environ["HIERARCHY_PREFIX"]:
+        raise Unreadable(f"HIERARCHY_PREFIX is '{os.environ['HIERARCHY_PREFIX']}', {config.name} gives '{prefix}'")
+    return level, prefix
+
+
+def level_units(level, prefix, given):
+    """Units as (name, instance name prefix): those given as NAME=PATTERN, or the level's own."""
+    if given:
+        units = []
+        for entry in given:
+            name, equals, pattern = entry.partition("=")
+            if not equals or not name or not pattern:
+                raise Unreadable(f"--unit {entry} is not NAME=PATTERN")
+            units.append((name, prefix + pattern))
+        return units
+    if level not in LEVEL_TRIPS:
+        raise Unreadable(f"no trip count for level {level}")
+    units = []
+    for name, pattern in LEVEL_UNITS:
+        trip = re.match(r"u_trip\[(\d+)\]", pattern)
+        if trip and int(trip.group(1)) > LEVEL_TRIPS[level]:
+            continue
+        units.append((name, pattern if name in TOP_UNITS else prefix + pattern))
+    return units
+
+
 # structure
 
 def unit_by_name(instance):
@@ -589,6 +635,9 @@ def breakdown(arguments):
     power = read_power(os.path.join(power_dir, "instances.tsv"))
     library = read_liberty(liberty_files)
     ports, instances = read_netlist(arguments.netlist)
+    for name, prefix in UNITS:
+        if not any(instance.startswith(prefix) for instance in instances):
+            raise Unreadable(f"unit {name}: {prefix} matches no instance of the netlist")
     activity = read_activity(arguments.activity)
     design = Design(library, ports, instances)
     reached, clock_tree = design.trace_clocks(arguments.clock_port)
@@ -865,6 +914,12 @@ SELFTEST_POWER = [
 ]
 
 
+def below(prefix, power_rows, netlist):
+    """The self-test case with its unit instances moved below a prefix."""
+    rows = [(prefix + name if name.startswith("u_") else name, *rest) for name, *rest in power_rows]
+    return rows, netlist.replace("\\u_", "\\" + prefix + "u_")
+
+
 def write_selftest_case(folder, power_rows, netlist=SELFTEST_NETLIST, broken_total=False):
     os.makedirs(os.path.join(folder, "power"), exist_ok=True)
     with open(os.path.join(folder, "tiny.lib"), "w") as handle:
@@ -881,7 +936,7 @@ def write_selftest_case(folder, power_rows, netlist=SELFTEST_NETLIST, broken_tot
         for name, cell, *_ in power_rows:
             if cell == "flop":
                 escaped = name.replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
-                clock = "1e+07 0.02" if name.startswith("u_fit.r[0]") else "2.5e+08 0.5"
+                clock = "1e+07 0.02" if "u_fit.r[0]" in name else "2.5e+08 0.5"
                 handle.write(f'set "::so::activity({escaped}.CLK)" {{{clock}}}\nset "::so::activity({escaped}.Q)" {{1e+06 0.1}}\n')
     with open(os.path.join(folder, "share.tsv"), "w") as handle:
         handle.write("\t".join(["instance", "cell"] + [f"{run}_{part}" for run in ("workload", "still", "zero") for part in ("internal", "switching", "leakage", "total")]) + "\n")
@@ -894,28 +949,41 @@ def write_selftest_case(folder, power_rows, netlist=SELFTEST_NETLIST, broken_tot
         handle.write("\t".join(["(design)", "-", "0", "0", "0", str(whole)] + ["-"] * 8) + "\n")
 
 
-def run_case(folder):
+SELFTEST_UNITS = ["burst fitter=u_fit.", "stream output=u_stream."]
+
+
+def run_case(folder, level="sagato_rcp", units=SELFTEST_UNITS):
     command = [sys.executable, os.path.abspath(__file__), "--power", os.path.join(folder, "power"),
                "--activity", os.path.join(folder, "activity.tcl"), "--netlist", os.path.join(folder, "final.v"),
                "--liberty", os.path.join(folder, "tiny.lib"), "--clock-share", os.path.join(folder, "share.tsv"),
                "--clock-port", "clk", "--duration-ns", "80", "--words-port", "", "--out", os.path.join(folder, "out")]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    command += [f"--unit={unit}" for unit in units]
+    prefix = tomllib.loads((ROOT / "signoff" / f"{level}.toml").read_text())["vars"]["prefix"]
+    environment = dict(os.environ, LEVEL=level, HIERARCHY_PREFIX=prefix)
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120, env=environment)
     return result.returncode, result.stdout + result.stderr
 
 
 def selftest():
     failures = []
     with tempfile.TemporaryDirectory() as root:
+        derivative_rows, derivative_netlist = below("u_rcp.", SELFTEST_POWER, SELFTEST_NETLIST)
         cases = [
-            ("good case", SELFTEST_POWER, SELFTEST_NETLIST, False, True),
-            ("power table row missing from the netlist", SELFTEST_POWER + [("_009_", "nand", 5e-6, 5e-6, 0.0)], SELFTEST_NETLIST, False, False),
-            ("netlist instance missing from the power table", [row for row in SELFTEST_POWER if row[0] != "_004_"], SELFTEST_NETLIST, False, False),
-            ("power table rows whose parts miss their total", SELFTEST_POWER, SELFTEST_NETLIST, True, False),
+            ("good case", SELFTEST_POWER, SELFTEST_NETLIST, False, "sagato_rcp", SELFTEST_UNITS, True),
+            ("good case below the prefix of sagato_rcp_t1", derivative_rows, derivative_netlist, False, "sagato_rcp_t1",
+             SELFTEST_UNITS, True),
+            ("power table row missing from the netlist", SELFTEST_POWER + [("_009_", "nand", 5e-6, 5e-6, 0.0)], SELFTEST_NETLIST, False, "sagato_rcp", SELFTEST_UNITS, False),
+            ("netlist instance missing from the power table", [row for row in SELFTEST_POWER if row[0] != "_004_"], SELFTEST_NETLIST, False, "sagato_rcp", SELFTEST_UNITS, False),
+            ("power table rows whose parts miss their total", SELFTEST_POWER, SELFTEST_NETLIST, True, "sagato_rcp", SELFTEST_UNITS, False),
+            ("unit pattern that matches no instance", derivative_rows, derivative_netlist, False, "sagato_rcp_t1",
+             SELFTEST_UNITS + ["no such unit=u_no_such_unit."], False),
+            ("units below no prefix on a netlist below u_rcp.", derivative_rows, derivative_netlist, False, "sagato_rcp",
+             SELFTEST_UNITS, False),
         ]
-        for label, rows, netlist, broken_total, should_pass in cases:
+        for label, rows, netlist, broken_total, level, units, should_pass in cases:
             folder = os.path.join(root, label.replace(" ", "_"))
             write_selftest_case(folder, rows, netlist, broken_total)
-            status, output = run_case(folder)
+            status, output = run_case(folder, level, units)
             passed = status == 0
             print(f"selftest {label}: exit {status}, {'passed' if passed else 'failed'}")
             for line in output.splitlines():
@@ -924,7 +992,7 @@ def selftest():
             if passed != should_pass:
                 failures.append(label)
                 print(output)
-            if label == "good case" and passed:
+            if label.startswith("good case") and passed:
                 expected = {"clock tree": 2, "burst fitter": 5, "stream output": 2, "fill cells, no signal pins": 2}
                 with open(os.path.join(folder, "out", "units.tsv")) as handle:
                     found = {line.split("\t")[0]: int(line.split("\t")[1]) for line in handle.read().splitlines()[1:]}
@@ -955,6 +1023,9 @@ def main():
     parser.add_argument("--duration-ns", type=float, help="length of the workload")
     parser.add_argument("--words-port", default="rx_valid", help="input whose static probability counts the input words")
     parser.add_argument("--banks", type=int, default=30)
+    parser.add_argument("--unit", action="append", default=[], metavar="NAME=PATTERN",
+                        help="a unit and the start of its instance names below the level's prefix, in place of the "
+                        "level's units; more than once")
     parser.add_argument("--out", help="folder for the tab-separated tables")
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
@@ -963,7 +1034,11 @@ def main():
     missing = [name for name in ("power", "activity", "netlist", "clock_share", "clock_port", "duration_ns", "out") if not getattr(arguments, name)]
     if missing or not arguments.liberty:
         parser.error("needs --power, --activity, --netlist, --liberty, --clock-share, --clock-port, --duration-ns and --out")
+    global UNITS, UNIT_ORDER
     try:
+        level, prefix = read_level()
+        UNITS = level_units(level, prefix, arguments.unit)
+        UNIT_ORDER = [name for name, _ in UNITS] + [CLOCK_TREE, NO_REGISTER, NO_PINS]
         breakdown(arguments)
     except Unreadable as error:
         print(f"FAIL {error}")

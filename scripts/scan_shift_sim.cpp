@@ -2,7 +2,7 @@
 #include <cstdlib>
 #include <cstring>
 
-#include "Vsagato_rcp.h"
+#include "Vscan_shift_top.h"
 #include "verilated.h"
 
 // one scan_in word a line in, scan_out after each rising edge out
@@ -27,7 +27,7 @@ int main(int argc, char** argv) {
 
     VerilatedContext context;
     context.commandArgs(argc, argv);
-    Vsagato_rcp top{&context};
+    Vscan_shift_top top{&context};
 
     // shift mode, resets released, functional inputs idle
     top.clk = 0;

@@ -7,13 +7,15 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "scripts" / "scan_shift_sim.cpp"
 CLOCK_GATES = ROOT / "scripts" / "scan_shift_sim.v"
 CHAINS = 16
-TOP = "sagato_rcp"
+# the harness's name for the model of the level's top
+MODEL_CLASS = "Vscan_shift_top"
 CORNER = "typ_1p20V_25C"
 MARKER_START = 40
 TAIL = 200
@@ -23,6 +25,26 @@ ALIAS = "assign"
 
 class CheckError(Exception):
     pass
+
+
+def read_level():
+    """The level's top and macros, from its configuration and design file."""
+    if "HIERARCHY_PREFIX" not in os.environ:
+        raise CheckError("HIERARCHY_PREFIX is not set (the level's instance prefix, empty for sagato_rcp)")
+    level = os.environ.get("LEVEL", "sagato_rcp")
+    config = ROOT / "signoff" / f"{level}.toml"
+    if not config.is_file():
+        raise CheckError(f"no configuration {config} for level {level}")
+    settings = tomllib.loads(config.read_text())
+    prefix = settings.get("vars", {}).get("prefix")
+    if prefix != os.environ["HIERARCHY_PREFIX"]:
+        raise CheckError(f"HIERARCHY_PREFIX is '{os.environ['HIERARCHY_PREFIX']}', {config.name} gives '{prefix}'")
+    design = json.loads((ROOT / settings["design"]).read_text())
+    return {"top": design["top"], "macros": design["macros"]}
+
+
+# the level's top and macros, and the spare prefix of --spare-prefix, set by main
+DESIGN = {}
 
 
 def run(command, log, timeout, cwd=None):
@@ -46,7 +68,7 @@ def write_models(out_dir):
         kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
     except KeyError:
         raise CheckError("PDK_ROOT is not set")
-    macros = json.loads((ROOT / "design.json").read_text())["macros"]
+    macros = DESIGN["macros"]
     cell_lib = kit / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{CORNER}.lib"
     macro_libs = [kit / "sg13g2_sram" / "lib" / f"{macro}_{CORNER}.lib" for macro in macros]
     for lib in [cell_lib] + macro_libs:
@@ -93,9 +115,10 @@ def read_masters(model_files):
 
 def read_netlist(path, masters):
     text = Path(path).read_text()
-    start = re.search(rf"^module\s+{TOP}\b", text, re.M)
+    top = DESIGN["top"]
+    start = re.search(rf"^module\s+{top}\b", text, re.M)
     if not start:
-        raise CheckError(f"no module {TOP} in {path}")
+        raise CheckError(f"no module {top} in {path}")
     body = text[start.start():]
     ports = {}
     instances = {}
@@ -267,6 +290,8 @@ def trace_chains(netlist):
     # with their scan enables on a spare tie cell; the spare clock gates open in shift like the others
     spare_prefix, spare_tie = spare_plan()
     spares = [name for name in netlist.instances if name.startswith(spare_prefix)]
+    if not spares:
+        raise CheckError(f"spare prefix {spare_prefix} matches no cell of the netlist")
     scan_flops = [name for name in netlist.instances if netlist.kind(name) == "scan_flop" and name not in spares]
     plain_flops = [name for name in netlist.instances if netlist.kind(name) == "flop" and name not in spares]
     missing = [name for name in scan_flops if name not in on_chain]
@@ -304,11 +329,14 @@ def trace_chains(netlist):
 # binary at a place of the chain's own
 
 def spare_plan():
-    """The spare cells' name prefix and tie cell, from the flow's settings."""
-    script = "source flow/settings.tcl\nputs [list $spare_prefix $spare_tie]\n"
-    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, cwd=ROOT).stdout
-    prefix, tie = output.split()
-    return prefix, tie
+    """The spare cells' name prefix and tie cell, from the flow's settings unless --spare-prefix names another."""
+    script = ("if {[catch {source flow/settings.tcl} message]} {\n    puts stderr $message\n    exit 1\n}\n"
+              "puts [list $spare_prefix $spare_tie]\n")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT)
+    if result.returncode != 0:
+        raise CheckError(f"flow/settings.tcl: {result.stderr.strip() or 'tclsh failed'}")
+    prefix, tie = result.stdout.split()
+    return DESIGN.get("spare_prefix") or prefix, tie
 
 
 def pattern(index, length):
@@ -321,7 +349,8 @@ def pattern(index, length):
 
 def simulate(simulator, netlist_path, model_files, out_dir, shifts, jobs, seed):
     objects = out_dir / "obj"
-    command = [*shlex.split(simulator), "--cc", "--exe", "--build", "-j", str(jobs), "--top-module", TOP,
+    command = [*shlex.split(simulator), "--cc", "--exe", "--build", "-j", str(jobs), "--top-module", DESIGN["top"],
+               "--prefix", MODEL_CLASS,
                "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-CFLAGS", "-O0", "-Mdir", str(objects), "-o", "scan_shift_sim",
                str(HARNESS), *[str(path) for path in model_files], str(netlist_path)]
@@ -437,11 +466,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--selftest", action="store_true", help="cut one chain in a copy and expect a failure")
     parser.add_argument("--eco", help="ECO file whose taken spares may use their scan enables, off the chains")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, in place of the settings' spare_prefix")
     arguments = parser.parse_args()
     netlist = Path(arguments.netlist).resolve()
     out_dir = Path(arguments.out).resolve()
 
     try:
+        DESIGN.update(read_level())
+        DESIGN["spare_prefix"] = arguments.spare_prefix
         if not netlist.is_file():
             raise CheckError(f"no netlist {netlist}")
         if arguments.eco:
