@@ -18,3 +18,22 @@ sagato_rcp,setup_slack_ns,0.366178
 sagato_rcp,synth_cells,126423
 sagato_rcp,timed_endpoints,79768
 sagato_rcp,wire_length_um,6.18086e+06
+sagato_rcp_t1,bench_cycles,9412
+sagato_rcp_t1,bench_dropped_words,0
+sagato_rcp_t1,bench_release_latency_max,70
+sagato_rcp_t1,bench_skid_high_water,87
+sagato_rcp_t1,bench_words_per_kcycle,800
+sagato_rcp_t1,cell_area_um2,1.46416e+06
+sagato_rcp_t1,core_area_um2,3.44234e+06
+sagato_rcp_t1,die_area_um2,3.7604e+06
+sagato_rcp_t1,excepted_endpoints,19210
+sagato_rcp_t1,exceptions,10
+sagato_rcp_t1,hold_slack_ns,0.086212
+sagato_rcp_t1,max_delays_ns,64
+sagato_rcp_t1,multicycles,3
+sagato_rcp_t1,period_ns,8
+sagato_rcp_t1,power_mw,51.8917
+sagato_rcp_t1,setup_slack_ns,0.291103
+sagato_rcp_t1,synth_cells,80428
+sagato_rcp_t1,timed_endpoints,53790
+sagato_rcp_t1,wire_length_um,4.05591e+06
