@@ -767,6 +767,148 @@ most 0.0039 ns optimistic and output hold at most 0.0007 ns
 (``make views-loads``, ``runs/views_3.rst``). Loads above 100 fF were not
 compared.
 
+Derivative sagato_rcp_t1
+------------------------
+
+``sagato_rcp_t1`` is the one-trip block (specification, "Derivative
+sagato_rcp_t1"). It is integrated as ``sagato_rcp`` is, with the same ports,
+pin edges, pin order, supply layers, clocks, modes, port budgets and views,
+and it can sit on one chip beside ``sagato_rcp``: its GDS, LEF and Liberty
+cell and its netlist carry the name ``sagato_rcp_t1``, and every instance
+below it starts with ``u_rcp.``. Its figures below come from its record run
+(``runs/signoff_7.rst``), its own checks on the same layout, and its views,
+built by ``make views LEVEL=sagato_rcp_t1`` into
+``build/sagato_rcp_t1/views`` and checked as ``sagato_rcp``'s are (all six
+models within +0.0002 and -0.0201 ns of the flat block).
+
+.. list-table:: What differs from sagato_rcp
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``sagato_rcp``
+     - ``sagato_rcp_t1``
+   * - Trips, ``ID``
+     - 2, 0x52435012
+     - 1, 0x52435011; trip 2's range-delay words read 0 and ignore writes
+   * - SRAMs
+     - nine
+     - six: the skid pair, trip 1's three stores, the velocity store
+   * - Outline
+     - 2860 x 1910 um (5.463 mm2)
+     - 2380 x 1580 um (3.760 mm2)
+   * - Core rows and cells
+     - (40.32, 41.58) to (2820.00, 1867.32) um
+     - (40.32, 41.58) to (2340.00, 1538.46) um
+   * - West pins (Metal3)
+     - 647.96 to 994.24 um in y
+     - 164.64 um lower, 483.32 to 829.60 um
+   * - East pins (Metal3)
+     - 783.20 to 838.84 um in y
+     - 300.20 to 355.84 um, above the velocity store
+   * - South pins (Metal2)
+     - 50.30 to 369.22 um in x
+     - the same x
+   * - Outline against the track pitches
+     - 0.16 um over a whole number of 0.48 um in x, 0.26 um of 0.42 um in y
+     - 0.16 um in x, 0.38 um in y
+   * - Power, workload run, typical corner
+     - 70.0 mW
+     - 51.9 mW, of which the SRAMs 9.3 mW and the clock network 11.4 mW
+
+Supplies
+~~~~~~~~
+
+The grid is that of ``sagato_rcp`` on the smaller outline: TopMetal1 straps
+2.2 um wide at a pitch of 75.6 um, the two nets alternating every 37.8 um,
+and the upright sides of the ring, 5.0 um wide. TopMetal2 above the block
+belongs to the chip, which joins every TopMetal1 shape as Joining the chip
+grid says.
+
+.. list-table:: Supply pins of sagato_rcp_t1 (final DEF of ``runs/signoff_7.rst``)
+   :header-rows: 1
+
+   * - Net
+     - Shapes
+     - Width (um)
+     - Centres in x (um)
+     - Extent in y (um)
+   * - VDD
+     - 30 straps
+     - 2.2
+     - 91.72 + 75.6 n, n = 0 to 29 (last 2284.12)
+     - 25.08 to 1554.96
+   * - VDD
+     - 2 ring sides
+     - 5.0
+     - 26.32 and 2354.00
+     - 25.08 to 1554.96
+   * - VSS
+     - 31 straps
+     - 2.2
+     - 53.92 + 75.6 n, n = 0 to 30 (last 2321.92)
+     - 25.08 to 1554.96
+   * - VSS
+     - 2 ring sides
+     - 5.0
+     - 33.32 and 2347.00
+     - 32.08 to 1547.96
+
+Static IR drop at the typical corner, with the workload's power and ideal
+supplies at the 32 VDD and 33 VSS shapes, is 0.089% (1.07 mV) on VDD and
+0.076% (0.92 mV) on VSS, which leaves 2.91% and 2.92% of the 3% for the chip
+up to the block pins.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+The clock trunks climb from the south-west opening as in ``sagato_rcp``. The
+record FIFO's gates stand at their registers' centroid in open rows above the
+velocity store, and the ``clk`` skew is lower than ``sagato_rcp``'s
+(``runs/clock_skew_1_3.rst``, In the derivative).
+
+.. list-table:: Insertion delay of sagato_rcp_t1 in ns (``make check-clocks LEVEL=sagato_rcp_t1``)
+   :header-rows: 1
+
+   * - Registers
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.20 V, 25 C
+     - Fast, 1.32 V, -40 C
+   * - All on ``clk``
+     - 2.144 to 2.319, mean 2.227
+     - 1.394 to 1.518, mean 1.449
+     - 0.965 to 1.060, mean 1.007
+   * - All on ``aclk``
+     - 2.253 to 2.285, mean 2.269
+     - 1.474 to 1.506, mean 1.491
+     - 1.035 to 1.075, mean 1.057
+
+Scan has 16 chains as in ``sagato_rcp``, each within one clock domain: 15 on
+``clk`` of 612 or 613 flip-flops (``scan_in[14:0]``, ``scan_out[14:0]``) and
+one on ``aclk`` of 385 (``scan_in[15]``, ``scan_out[15]``), 9,566 flip-flops
+in all. A full load takes 613 shifts. ``make scan-sim LEVEL=sagato_rcp_t1``
+flushes all 16 on the final netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 93 groups of the same mix, 1,488 cells of 25,480 um2,
+1.77% of its standard-cell area: the lattice keeps the pitch of 150 um, so
+that every point of the rows lies within 165 um of a spare of each kind
+(151.0 um at the worst, ``make check-spares LEVEL=sagato_rcp_t1``), and on
+the smaller core this takes a larger share of the cells than 1.5%. The flip-flops sit behind
+their group's gate as in ``sagato_rcp``.
+
+A rehearsal on the derivative's layout copied ``u_rcp.u_skid.queue[2][16]``
+into ``spare_g044_flop0``, moved one of its two loads to the copy and opened
+the group's gate through ``spare_g044_inv0`` (``make rehearsal
+LEVEL=sagato_rcp_t1``, ``eco/sagato_rcp_t1_rehearsal.eco``,
+``runs/eco_rehearsal_3.rst``). No cell moved and eight nets were rerouted, on
+Metal2 and Metal3. The edit changed five masks: Metal1 to Metal3 and Via1 and
+Via2. The ECO stage's own timing after the edit read the layout's slack
+(setup +0.322 ns, hold +0.087 ns), and sign-off's frozen items, equivalence
+and timing passed.
+
 Known limits
 ------------
 

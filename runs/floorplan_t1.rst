@@ -159,7 +159,7 @@ Pins
 The derivative keeps ``sagato_rcp``'s edges and pin order, in
 ``flow/levels/sagato_rcp_t1_pins.tsv``, written from ``flow/pins.tsv`` by
 ``scripts/write_pin_file.py --derive``. South pins keep their x, between
-50.3 and 369.5 um. West pins move down by 164.64 um, so that they stand as
+50.3 and 369.2 um. West pins move down by 164.64 um, so that they stand as
 far from the skid channel's middle as on ``sagato_rcp``. East pins sit just
 above the velocity store, from y = 300.2 um. The pins are fixed from release
 1.4 on.
