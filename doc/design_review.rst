@@ -9,7 +9,9 @@ were fixed in the RTL after the outline was frozen, and the layout was built
 again on the same outline. DR-16 to DR-20 are the hazards of the release 1.2
 change (``STATUS`` bit 6 and the metal revision), listed when it was
 specified, and the runs written for them. DR-21 to DR-24 are those of the
-clock gates of release 1.3, listed the same way. Bench runs are named by their ``+test`` argument
+clock gates of release 1.3, listed the same way. DV-1 to DV-6 are the findings
+on the plan of the derivative ``sagato_rcp_t1`` (TRIPS = 1), made before its
+RTL first ran at one trip. Bench runs are named by their ``+test`` argument
 (``tests/README.rst``).
 
 .. list-table::
@@ -265,3 +267,64 @@ clock gates of release 1.3, listed the same way. Bench runs are named by their `
        cells).
      - ``make rehearsal``, whose edit does so, and sign-off's ``equiv`` on
        its result (``runs/eco_rehearsal_2.rst``)
+   * - DV-1
+     - The wrapper ``sagato_rcp_t1`` puts ``u_rcp.`` in front of every
+       instance, so the capture multicycle, the reset crossings' targets and
+       the lane path check's patterns match nothing, which drops the
+       multicycle's second ``clk`` period. A configuration that includes a
+       file with ``design`` set cannot name its own design file.
+     - serious
+     - The prefix is one setting of each level (``prefix`` in
+       ``signoff/LEVEL.toml``), which the modes pass to the constraints and
+       the crossings, the flow and the check scripts take. A pattern that
+       matches nothing fails. ``signoff/block.toml`` holds what both levels
+       share; each level's configuration names its design file and folders.
+     - ``runs/signoff_7.rst``: crossings matched both reset crossings, and
+       the capture multicycle its pins, below ``u_rcp.``; each check script
+       failing on a pattern that matches nothing (``make check-clocks-selftest``,
+       ``check-lane-paths-selftest``, ``check-floorplan-selftest``,
+       ``check-spares-selftest``, ``scan-sim-selftest``,
+       ``four-state-selftest``, ``equiv-selftest``,
+       ``power-breakdown-selftest``); synthesis failing on the constraint
+       (SDC-002)
+   * - DV-2
+     - An outline from cell counts scaled by trips left 2% under the die
+       limit, because the fitter, the skid buffer and the clock gates do not
+       scale with trips.
+     - serious
+     - The outline is derived from a routed trial at one trip and frozen
+       before closure; the routed layout is held at 66% within 1%.
+     - ``runs/floorplan_t1.rst`` (trial and derivation, specification
+       "Derivative sagato_rcp_t1", Outline); ``make check-utilization
+       LEVEL=sagato_rcp_t1``: 65.6%
+   * - DV-3
+     - "16 scan chains of about 590": chains stay within one clock domain.
+     - serious
+     - Chain lengths are stated by domain: one chain of 385 on ``aclk``,
+       fifteen of 612 or 613 on ``clk``.
+     - ``make scan-sim LEVEL=sagato_rcp_t1`` on the final netlist, all 16
+       chains
+   * - DV-4
+     - A bench written from the specification alone cannot check the
+       registers that TRIPS = 1 unmaps, nor ``ID``.
+     - moderate
+     - The specification and the interface description state TRIPS = 1 at
+       the ports (``ID`` 0x52435011, trip 2's range-delay words read 0 and
+       ignore writes, trip 1's records only).
+     - ``registers`` of ``tb/sagato_rcp_t1_tb.sv``: every word from 0x000 to
+       0x1FC, the unmapped ones included, and ``ID``
+   * - DV-5
+     - The project's own figures in the pending list carry no level name, so
+       one level's rows would overwrite the other's.
+     - moderate
+     - Rows carry the level's name (``sagato_rcp/...``,
+       ``sagato_rcp_t1/...``).
+     - ``signoff/pending`` at release 1.4
+   * - DV-6
+     - ``cells`` = 126,000 lets a netlist built at TRIPS = 2 (126,423 cells)
+       pass the size check.
+     - minor, not adopted
+     - ``cells`` stays at twice the estimate at one trip. A TRIPS = 2 build
+       is caught by the die limit, the SRAM count and the bench.
+     - goal ``die_area_um2``; LVS against six SRAMs; the bench, which fails
+       on a copy of the wrapper at TRIPS = 2 (``tests/README.rst``)
