@@ -333,3 +333,93 @@ Each run has its record beside this file.
      - 7 edges over the derated capacity, each with free tracks
      - 0
      - 2.217
+   * - `metal_eco_timing <metal_eco_timing.rst>`_
+     - 68ca629
+     - metal-only ECO stage's own timing after the rehearsal's edit, cause and fix; stops on a miss
+     - +0.361 (stage, equal to a new session)
+     - 0
+     - +0.064 (fast)
+     -
+     - 0 (router)
+     -
+   * - `clock_skew_1_3 <clock_skew_1_3.rst>`_
+     - release 1.3 layout
+     - cause of the clk skew of 283 ps: the record FIFO's wide gated branches
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `worst_paths_1_3 <worst_paths_1_3.rst>`_
+     - release 1.3 layout
+     - worst setup and hold path of each mode and corner (scripts/worst_paths.tcl)
+     - +0.366 (sign-off's wires)
+     - 0
+     - +0.051 (fast)
+     -
+     -
+     -
+   * - `views_loads_1_3 <views_loads_1_3.rst>`_
+     - c872797
+     - make views-loads on the release 1.3 views, 0, 20 and 100 fF
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `congestion_1_3 <congestion_1_3.rst>`_
+     - release 1.3 layout
+     - where the 7 gcell edges over capacity lie, and whether they matter
+     -
+     -
+     -
+     - 7 edges, one window
+     - 0
+     -
+   * - `floorplan_t1 <floorplan_t1.rst>`_
+     - 84f31f6, f169c68
+     - sagato_rcp_t1: trial outline, four floorplans to GDS, outline 2380 x 1580 um
+     - +0.324 (A)
+     - 0
+     - +0.094 (A, fast)
+     - 1, 0 after one round
+     - 0 (router)
+     - 1.439 (A)
+   * - `signoff_7 <signoff_7.rst>`_
+     - 70f1a21
+     - sagato_rcp_t1 record run, SIGNOFF PASS, 51.9 mW
+     - +0.291 (sign-off)
+     - 0
+     - +0.086 (sign-off, fast)
+     - 0
+     - 0
+     - 1.464
+   * - `views_6 <views_6.rst>`_
+     - 09e24b2
+     - sagato_rcp_t1 views and views-loads, models within +0.0035 / -0.0201 ns
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `eco_rehearsal_3 <eco_rehearsal_3.rst>`_
+     - 09e24b2
+     - sagato_rcp_t1 metal-only rehearsal, frozen, equiv and timing pass, five masks
+     - +0.322 (stage)
+     - 0
+     - +0.087 (stage, fast)
+     -
+     - 0 (router)
+     -
+   * - `full_deck_5 <full_deck_5.rst>`_
+     - sagato_rcp_t1 layout
+     - the kit's DRC deck with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0 of 862 rules
+     -
