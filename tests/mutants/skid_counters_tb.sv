@@ -90,9 +90,9 @@ module skid_counters_tb;
     end
   endtask
 
-  // Both counters change only at rst_sync_n and by one a cycle, and the skid logic never reads them, so
-  // a counter at 2^32 - 4 is the state after 2^32 - 4 drops or rejected triggers. The bench sets
-  // it with force and release instead of counting 4.3e9 cycles up to it.
+  // Both counters change only at rst_sync_n and by one a cycle, and the skid logic never reads
+  // them, so a counter at 2^32 - 4 is the state after 2^32 - 4 drops or rejected triggers. The
+  // bench sets it with force and release instead of counting 4.3e9 cycles up to it.
   task preset(input logic [31:0] dropped, input logic [31:0] rejected);
     force dut.dropped_words = dropped;
     force dut.rejected_triggers = rejected;
