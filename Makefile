@@ -378,13 +378,13 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 
 # The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
 # SIGNOFF_FLAGS takes --record or --release.
+# what one level alone has: sagato_rcp's proof against release 1.2, the derivative's routed utilization
+LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-selftest,check-utilization)
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
 	check-lane-paths-selftest mutant-tests prove-capture power-breakdown-selftest $(LEVEL_CHECKS)
 SIGNOFF_FLAGS ?=
-# what one level alone has: sagato_rcp's proof against release 1.2, the derivative's routed utilization
-LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-selftest,check-utilization)
 
 signoff:
 	$(MAKE) synth gds
