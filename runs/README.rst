@@ -423,3 +423,12 @@ Each run has its record beside this file.
      -
      - 0 of 862 rules
      -
+   * - `release_1_4 <release_1_4.rst>`_
+     - ad89976
+     - make signoff --release from a clean clone, sagato_rcp_t1, SIGNOFF PASS, 51.9 mW; sagato_rcp rebuilds release 1.3's DEF
+     - +0.291 (sign-off)
+     - 0
+     - +0.086 (sign-off, fast)
+     - 0
+     - 0
+     - 1.464
