@@ -345,7 +345,7 @@ check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs --design $(DESIGN)
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
-CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-capture prove-release prove-release-selftest \
+CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-release prove-release-selftest \
 	power-breakdown-selftest
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
 	check-pins check-pins-selftest check-spares check-spares-selftest \
@@ -383,7 +383,7 @@ LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-s
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
-	check-lane-paths-selftest mutant-tests prove-capture power-breakdown-selftest $(LEVEL_CHECKS)
+	check-lane-paths-selftest mutant-tests power-breakdown-selftest $(LEVEL_CHECKS)
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -457,18 +457,6 @@ equiv-selftest: $(CHECK_NETLIST) $(ECO_REGISTERS)
 		--threads $(CHECK_THREADS) > $(CHECK_DIR)/equiv_no_match.log 2>&1; then \
 		echo "the equivalence self-test passed a port pattern that matches nothing"; exit 1; fi
 	grep "^EQUIVALENCE FAIL: no gate of a dual pair drives" $(CHECK_DIR)/equiv_no_match.log
-
-# The register port reaches commit_seen and clear6_seen in one aclk period (constraints/func.sdc), at TRIPS = 2 and
-# at TRIPS = 1. The proof fails, as it must, with aclk rising on the other clk edges.
-.PHONY: prove-capture
-prove-capture: scripts/prove_capture.sby scripts/prove_capture.sv rtl/rcp_regs.sv
-	rm -rf build/proof
-	mkdir -p build/proof
-	sby -f --prefix build/proof/capture scripts/prove_capture.sby > build/proof/run.log 2>&1 \
-		|| (tail -20 build/proof/run.log; exit 1)
-	grep "capture_proof\] DONE (PASS" build/proof/run.log
-	grep "capture_proof_one_trip\] DONE (PASS" build/proof/run.log
-	grep "capture_shifted\] DONE (FAIL" build/proof/run.log
 
 # release 1.3 RTL against release 1.2's, register by register, with each clock gate taken as an enable
 RELEASE_BASE := 8cf0855

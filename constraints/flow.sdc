@@ -6,9 +6,6 @@ create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_peri
 
 source constraints/interfaces.sdc
 
-# COMMIT and STATUS writes seen on clk
-source constraints/register_capture.sdc
-
 # scan_en and test_mode are left free in the layout steps, so that shift and reset bypass paths get repaired too.
 # Both hold still within a mode, so they count from the clock edge.
 set test_inputs [get_ports {scan_en test_mode}]

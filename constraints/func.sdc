@@ -10,6 +10,3 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/interfaces.sdc
-
-# COMMIT and STATUS writes seen on clk
-source constraints/register_capture.sdc

@@ -424,11 +424,38 @@ module rcp_burst_fitter (
   end
 
   // worst release latency, read from the aclk domain
+  // The latency passes two stages first, as the skid buffer's occupancy does, so that rst_n never tears it.
+  logic        latency_live;
+  logic [15:0] latency_seen;
+  logic        latency_valid;
+  logic [15:0] latency_held;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      latency_live <= 1'b0;
+    end else begin
+      latency_live <= staged_valid & trig_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    latency_seen <= age;
+    latency_held <= latency_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      latency_valid <= 1'b0;
+    end else begin
+      latency_valid <= latency_live;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       release_latency_max <= '0;
-    end else if (staged_valid && trig_release && age > release_latency_max) begin
-      release_latency_max <= age;
+    end else if (latency_valid && latency_held > release_latency_max) begin
+      release_latency_max <= latency_held;
     end
   end
 

@@ -203,11 +203,18 @@ module rcp_lane_ctrl #(
   end
 
   // radial count, read from the aclk domain
+  // It counts a registered event, so that rst_n never tears it.
+  logic radial_step;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
+      radial_step <= 1'b0;
       radials <= '0;
-    end else if (release_now & final_next) begin
-      radials <= radials + 16'd1;
+    end else begin
+      radial_step <= release_now & final_next;
+      if (radial_step) begin
+        radials <= radials + 16'd1;
+      end
     end
   end
 

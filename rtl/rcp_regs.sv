@@ -147,98 +147,105 @@ module rcp_regs #(
   end
 
   // committed set, the only configuration that the clk domain reads
-  logic commit_take;
+  // Two banks: the one in use, and one that follows the written set one aclk edge after each write. A COMMIT flips
+  // one select register, so a reset asserted at the COMMIT's edge leaves the old set or the new one, never a mix.
+  localparam int SET_BITS = 9 + 10 + 10 + 5 + 32 + 3 + TRIPS * 32;
+  localparam logic [SET_BITS-1:0] DEFAULT_SET = {9'd16, 10'd32, 10'd8, 5'd8, 32'h40000000, 3'd3, {(TRIPS * 32){1'b0}}};
+
+  logic                     commit_take;
+  logic [SET_BITS-1:0]      written_set;
+  logic [1:0][SET_BITS-1:0] committed_bank;
+  logic                     commit_select;
+  logic                     bank_refresh;
 
   assign commit_take = write_take & (write_word == ADDR_COMMIT) & s_axil_wstrb[0] & s_axil_wdata[0];
+  assign written_set = {gate_len, gate_count, block_pulses, gate_shift, fit_if, unfold_na, range_delay};
 
   always_ff @(posedge aclk) begin
     if (!arst_sync_n) begin
-      cfg_gate_len <= 9'd16;
-      cfg_gate_count <= 10'd32;
-      cfg_block_pulses <= 10'd8;
-      cfg_gate_shift <= 5'd8;
-      cfg_fit_if <= 32'h40000000;
-      cfg_unfold_na <= 3'd3;
-      cfg_range_delay <= '0;
-    end else if (commit_take) begin
-      cfg_gate_len <= gate_len;
-      cfg_gate_count <= gate_count;
-      cfg_block_pulses <= block_pulses;
-      cfg_gate_shift <= gate_shift;
-      cfg_fit_if <= fit_if;
-      cfg_unfold_na <= unfold_na;
-      cfg_range_delay <= range_delay;
+      committed_bank <= {DEFAULT_SET, DEFAULT_SET};
+      commit_select <= 1'b0;
+      bank_refresh <= 1'b0;
+    end else begin
+      if (bank_refresh) begin
+        committed_bank[~commit_select] <= written_set;
+      end
+      commit_select <= commit_select ^ commit_take;
+      bank_refresh <= write_take;
     end
   end
 
+  assign {cfg_gate_len, cfg_gate_count, cfg_block_pulses, cfg_gate_shift, cfg_fit_if, cfg_unfold_na,
+          cfg_range_delay} = committed_bank[commit_select];
+
   // status clear request, toggled on each STATUS write
+  // The mask is loaded when the port raises its ready, one edge before the toggle, so that the toggle alone
+  // decides whether a write at the assertion of aresetn clears anything.
   logic       clear_toggle;
-  logic [5:0] clear_mask;
+  logic [6:0] clear_mask;
+  logic       write_offer;
+
+  assign write_offer = ~s_axil_awready & s_axil_awvalid & s_axil_wvalid & ~s_axil_bvalid;
 
   always_ff @(posedge aclk) begin
     if (!arst_sync_n) begin
       clear_toggle <= 1'b0;
       clear_mask <= '0;
-    end else if (write_take && write_word == ADDR_STATUS) begin
-      clear_toggle <= ~clear_toggle;
-      clear_mask <= s_axil_wdata[5:0] & {6{s_axil_wstrb[0]}};
+    end else begin
+      if (write_take && write_word == ADDR_STATUS) begin
+        clear_toggle <= ~clear_toggle;
+      end
+      if (write_offer && write_word == ADDR_STATUS) begin
+        clear_mask <= s_axil_wdata[6:0] & {7{s_axil_wstrb[0]}};
+      end
     end
   end
 
   // sticky status bits in the clk domain
-  // The toggle detector loads the request toggle in reset, so a clear written before rst_n ends is void.
+  // The toggle detectors load their toggles in reset, so a clear written before rst_n ends is void.
   logic [5:0] status;
   logic [5:0] status_set;
   logic       clear_seen;
   logic       clear_pulse;
+  logic       select_seen;
+  logic       commit_pulse;
 
   assign status_set = {drop_record_event, reject_event, drop_word_event, short_pulse_event, long_block_event,
                        short_block_event};
   assign clear_pulse = clear_toggle ^ clear_seen;
+  assign commit_pulse = commit_select ^ select_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       status <= '0;
       clear_seen <= clear_toggle;
+      select_seen <= commit_select;
     end else begin
-      status <= (status & ~(clear_mask & {6{clear_pulse}})) | status_set;
+      status <= (status & ~(clear_mask[5:0] & {6{clear_pulse}})) | status_set;
       clear_seen <= clear_toggle;
+      select_seen <= commit_select;
     end
   end
 
   // STATUS bit 6, new configuration in use: set in the cycle in which block_load copies into the block set a
   // committed set that a COMMIT loaded, or aresetn returned to its reset values, after the previous copy, and in the
-  // cycle of the first copy after rst_n. The clk registers below capture a COMMIT or STATUS write at the aclk
-  // edge that takes it: awready_seen, the clk copy of awready, is low in the half aclk period after such an edge,
-  // since awready is never high in two aclk cycles in a row, so the capture at the clk edge between two aclk
-  // edges always takes 0 and the paths from the register port to commit_seen and clear6_seen span a whole aclk
-  // period (the multicycle path in constraints/func.sdc).
-  logic awready_seen;
-  logic commit_seen;
-  logic clear6_seen;
+  // cycle of the first copy after rst_n. commit_pulse is high in the clk cycle after the aclk edge that flips the
+  // select, when the committed set holds the new values.
   logic config_waiting_n;
   logic config_waiting;
   logic config_taken;
   logic status6;
 
   assign config_waiting = ~config_waiting_n;
-  assign config_taken = block_load & (commit_seen | config_waiting);
+  assign config_taken = block_load & (commit_pulse | config_waiting);
 
+  // low while a committed set waits for its block: after rst_n, while aresetn holds the committed set in reset,
+  // and from a COMMIT until the next block_load
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      awready_seen <= 1'b0;
-      commit_seen <= 1'b0;
-      clear6_seen <= 1'b0;
       config_waiting_n <= 1'b0;
     end else begin
-      awready_seen <= s_axil_awready;
-      // in the clk cycle after the aclk edge that takes a COMMIT, when the committed set holds it
-      commit_seen <= commit_take & awready_seen;
-      // in the same cycle as the clear of bits 0 to 5 by that STATUS write
-      clear6_seen <= write_take & (write_word == ADDR_STATUS) & s_axil_wstrb[0] & s_axil_wdata[6] & awready_seen;
-      // low while a committed set waits for its block: after rst_n, while aresetn holds the committed set in
-      // reset, and from a COMMIT until the next block_load
-      config_waiting_n <= arst_sync_n & ~((commit_seen | config_waiting) & ~block_load);
+      config_waiting_n <= arst_sync_n & ~((commit_pulse | config_waiting) & ~block_load);
     end
   end
 
@@ -248,7 +255,7 @@ module rcp_regs #(
     if (!rst_sync_n) begin
       status6 <= 1'b0;
     end else begin
-      status6 <= config_taken | (status6 & ~clear6_seen);
+      status6 <= config_taken | (status6 & ~(clear_mask[6] & clear_pulse));
     end
   end
 

@@ -209,11 +209,47 @@ module rcp_skid (
   assign lane_advance = head_ready & (~head_trig | (staged_valid & (staged_tag == head_tag)));
 
   // status counters, read from the aclk domain
+  // They count registered events and follow the occupancy through two stages. The first stage's valid clears at
+  // once when rst_n is asserted, its value only on a clock edge, so the counters never take a value that is
+  // changing under the asynchronous reset.
+  logic       occupancy_live;
+  logic [8:0] occupancy_seen;
+  logic       occupancy_valid;
+  logic [8:0] occupancy_held;
+  logic       high_water_rise;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      occupancy_live <= 1'b0;
+    end else begin
+      occupancy_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    occupancy_seen <= occupancy;
+    occupancy_held <= occupancy_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      occupancy_valid <= 1'b0;
+      drop_event <= 1'b0;
+      reject_event <= 1'b0;
+    end else begin
+      occupancy_valid <= occupancy_live;
+      drop_event <= drop;
+      reject_event <= reject;
+    end
+  end
+
+  assign high_water_rise = occupancy_valid & (occupancy_held > high_water);
+
   logic status_clk;
 
   rcp_clock_gate u_status_gate (
     .clk(clk),
-    .enable(~rst_sync_n | drop | reject | (occupancy > high_water)),
+    .enable(~rst_sync_n | drop_event | reject_event | high_water_rise),
     .scan_en(scan_en),
     .gated_clk(status_clk)
   );
@@ -224,25 +260,15 @@ module rcp_skid (
       rejected_triggers <= '0;
       high_water <= '0;
     end else begin
-      if (drop && dropped_words != '1) begin
+      if (drop_event && dropped_words != '1) begin
         dropped_words <= dropped_words + 32'd1;
       end
-      if (reject && rejected_triggers != '1) begin
+      if (reject_event && rejected_triggers != '1) begin
         rejected_triggers <= rejected_triggers + 32'd1;
       end
-      if (occupancy > high_water) begin
-        high_water <= occupancy;
+      if (high_water_rise) begin
+        high_water <= occupancy_held;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      drop_event <= 1'b0;
-      reject_event <= 1'b0;
-    end else begin
-      drop_event <= drop;
-      reject_event <= reject;
     end
   end
 

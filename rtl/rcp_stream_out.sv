@@ -26,10 +26,28 @@ module rcp_stream_out (
   logic               write;
   logic               drop;
 
+  // record stage
+  // The unfolder's valid clears at once when rst_n is asserted, and its record only on a clock edge. This stage
+  // takes both on every edge and has no asynchronous reset, so the FIFO only sees a whole record or none.
+  logic         stage_valid;
+  logic [127:0] stage_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= rec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= rec_data;
+  end
+
   assign fill = write_ptr - read_ptr;
   assign full = fill[4];
-  assign write = rst_sync_n & rec_valid & ~full;
-  assign drop = rst_sync_n & rec_valid & full;
+  assign write = rst_sync_n & stage_valid & ~full;
+  assign drop = rst_sync_n & stage_valid & full;
 
   // write side
   // Each entry has its own clock gate, open only in the cycle that writes the entry. The storage has no reset
@@ -51,7 +69,7 @@ module rcp_stream_out (
 
     always_ff @(posedge entry_clk[entry]) begin
       if (entry_write[entry]) begin
-        word <= rec_data;
+        word <= stage_data;
       end
     end
 
@@ -94,18 +112,35 @@ module rcp_stream_out (
   end
 
   // read side
+  // The load decision uses copies of the output valid and last on the synchronous reset, so the read pointer
+  // never samples the output register's asynchronous clear.
   logic         load;
   logic [127:0] head;
   logic [63:0]  second_beat;
+  logic         out_busy;
+  logic         out_last;
 
   assign head = fifo[read_ptr[3:0]];
-  assign load = (read_ptr != write_ptr) && (!m_axis_tvalid || (m_axis_tready && m_axis_tlast));
+  assign load = (read_ptr != write_ptr) && (!out_busy || (m_axis_tready && out_last));
 
   always_ff @(posedge aclk) begin
     if (!arst_sync_n) begin
       read_ptr <= rst_sync_n ? write_ptr : 5'd0;
     end else if (load) begin
       read_ptr <= read_ptr + 5'd1;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!arst_sync_n) begin
+      out_busy <= 1'b0;
+      out_last <= 1'b0;
+    end else if (load) begin
+      out_busy <= 1'b1;
+      out_last <= 1'b0;
+    end else if (out_busy && m_axis_tready) begin
+      out_busy <= ~out_last;
+      out_last <= ~out_last;
     end
   end
 

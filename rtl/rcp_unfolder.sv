@@ -509,7 +509,6 @@ module rcp_unfolder #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data <= '0;
       write_valid <= 1'b0;
       write_trip <= '0;
       write_addr <= '0;
@@ -518,13 +517,19 @@ module rcp_unfolder #(
       rec_valid <= finalize | raw_record;
       write_valid <= finalize;
       if (finalize) begin
-        rec_data <= record(fin_held, final_velocity, 2'(stage_trip[4]), 1'b1, 1'b1, corrected);
         write_trip <= stage_trip[4];
         write_addr <= fin_held.gate;
         write_value <= final_velocity;
-      end else if (raw_record) begin
-        rec_data <= record(fin_current, fin_current_velocity, 2'(stage_trip[4]), fin_current_prf, 1'b0, 1'b0);
       end
+    end
+  end
+
+  // The record has no reset, so that rst_n changes it only on a clock edge (the record stage of the FIFO).
+  always_ff @(posedge gated_clk) begin
+    if (finalize) begin
+      rec_data <= record(fin_held, final_velocity, 2'(stage_trip[4]), 1'b1, 1'b1, corrected);
+    end else if (raw_record) begin
+      rec_data <= record(fin_current, fin_current_velocity, 2'(stage_trip[4]), fin_current_prf, 1'b0, 1'b0);
     end
   end
 
