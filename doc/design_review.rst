@@ -129,14 +129,26 @@ RTL first ran at one trip. Bench runs are named by their ``+test`` argument
    * - DR-12
      - ``rst_n`` asserted asynchronously just before an ``aclk`` edge changes
        the FIFO write pointer while the read side samples it, and
-       ``aresetn`` can clear configuration while ``clk`` shadows copy it.
+       ``aresetn`` can clear configuration while ``clk`` shadows copy it. In
+       the two or three edges before a synchronous reset acts, the registers
+       that the other domain reads, and the clock gates in front of them,
+       sample signals that the asynchronous reset, or the master's valids
+       falling with ``aresetn``, are changing: a record, the write pointer, a
+       counter or the committed set can take a mix of old and new bits.
      - serious
      - Each domain's registers that the other domain reads take a reset that
        is synchronized on assertion as well as release, so every such change
-       happens on a clock edge and is timed.
+       happens on a clock edge and is timed. In front of them, a wide value
+       passes a register without asynchronous reset whose valid is cleared
+       at once, and a one-bit register decides a take: records through a
+       stage, counters from registered events, the committed set as two
+       banks and a select, the clear mask loaded an edge before its toggle
+       (specification, Clocks and resets).
      - ``resets`` (each reset alone, starting in an even and in an odd
-       ``clk`` cycle), sign-off timing of every path between ``clk`` and
-       ``aclk``, which are related clocks
+       ``clk`` cycle), ``make reset-tear`` (each register whose input the
+       assertion changes takes either value, bit by bit, and records, the
+       committed set and ``STATUS`` are checked), sign-off timing of every
+       path between ``clk`` and ``aclk``, which are related clocks
    * - DR-13
      - Block A runs with ``N`` = 100 and the host writes ``N`` = 200 during
        it. Block B's gates 100 to 199 pair with store entries that block A
@@ -269,24 +281,22 @@ RTL first ran at one trip. Bench runs are named by their ``+test`` argument
        its result (``runs/eco_rehearsal_2.rst``)
    * - DV-1
      - The wrapper ``sagato_rcp_t1`` puts ``u_rcp.`` in front of every
-       instance, so the capture multicycle, the reset crossings' targets and
-       the lane path check's patterns match nothing, which drops the
-       multicycle's second ``clk`` period. A configuration that includes a
+       instance, so the reset crossings' targets and the lane path check's
+       patterns match nothing. A configuration that includes a
        file with ``design`` set cannot name its own design file.
      - serious
      - The prefix is one setting of each level (``prefix`` in
-       ``signoff/LEVEL.toml``), which the modes pass to the constraints and
-       the crossings, the flow and the check scripts take. A pattern that
+       ``signoff/LEVEL.toml``), which the crossings, the flow and the check
+       scripts take. A pattern that
        matches nothing fails. ``signoff/block.toml`` holds what both levels
        share; each level's configuration names its design file and folders.
-     - ``runs/signoff_7.rst``: crossings matched both reset crossings, and
-       the capture multicycle its pins, below ``u_rcp.``; each check script
+     - ``runs/signoff_7.rst``: crossings matched both reset crossings below
+       ``u_rcp.``; each check script
        failing on a pattern that matches nothing (``make check-clocks-selftest``,
        ``check-lane-paths-selftest``, ``check-floorplan-selftest``,
        ``check-spares-selftest``, ``scan-sim-selftest``,
        ``four-state-selftest``, ``equiv-selftest``,
-       ``power-breakdown-selftest``); synthesis failing on the constraint
-       (SDC-002)
+       ``power-breakdown-selftest``)
    * - DV-2
      - An outline from cell counts scaled by trips left 2% under the die
        limit, because the fitter, the skid buffer and the clock gates do not

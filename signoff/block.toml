@@ -1,5 +1,5 @@
 # shared by both levels: each level's configuration gives its design file, files, folders and instance prefix
-# (vars.prefix), which the modes' constraints and the crossings below take
+# (vars.prefix), which the crossings below take
 patience = 3
 
 # aclk is clk divided by two outside the block, rising edges aligned
@@ -8,12 +8,10 @@ related_clocks = [["aclk", "clk"]]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { HIERARCHY_PREFIX = "${prefix}" }
 
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
-vars = { HIERARCHY_PREFIX = "${prefix}" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
