@@ -445,9 +445,8 @@ description, Registers.
        is emptied of whole records, and a record whose first beat is on the
        stream is finished. The configuration registers and the committed set
        are kept.
-     - The first input word is accepted at the third ``clk`` edge after
-       ``rst_n`` rises, at the earliest. The input has no backpressure, so
-       words offered before then are lost.
+     - A word on the ports at the third ``clk`` edge after ``rst_n`` rises
+       is accepted, and words at the first two edges are lost.
    * - ``aresetn``
      - 8 ``aclk`` cycles (128 ns)
      - The AXI4-Lite port accepts nothing and ``m_axis_tvalid`` is low. The
@@ -922,8 +921,8 @@ Known limits
      - The fitted frequency is unambiguous within an eighth of the sample rate
        of the fit IF. The phase is right while the carrier lies within 1/64 of
        the sample rate of the IF (3.125 MHz at 200 MS/s). A single fit's
-       frequency error depends on the burst phase, up to 1.5% of the offset at
-       1 MHz, and averages out over bursts of random phase. The burst image is
+       frequency error depends on the burst phase, up to 1.7% of the offset at
+       1 MHz for burst amplitudes of 700 and more (2.1% at 100), and averages out over bursts of random phase. The burst image is
        at least 30 dB down for carriers within 2 MHz of an IF of 50 MHz. A
        burst with no energy at the carrier gives a large AFC step (``afc_word``
        = 1,163,700 at the reset IF), so the receiver controller must ignore the

@@ -351,7 +351,8 @@ response is OKAY. ``s_axil_wstrb`` selects the bytes written.
      - ``RADIALS``
      - RO
      - 0
-     - radials emitted, bits 15:0, modulo 2^16
+     - radial numbers assigned since ``rst_n``, whether or not a record of
+       the radial leaves, bits 15:0, modulo 2^16
 
 RW registers from 0x010 to 0x07C are configuration, and reads return the
 values as written. The ``clk`` domain never reads them directly. It uses only
@@ -366,7 +367,16 @@ registers and the committed set to the reset values of the table. Registers
 from 0x100 on are status of the ``clk`` domain, reset by ``rst_n``. Reserved
 bits read as zero. Values out of a field's range are stored as written and
 are not clamped. A counter read returns the value at the ``aclk`` edge of the
-read handshake. After ``aresetn`` rises, ``s_axil_arready`` and the write path
+read handshake. Each status register takes an event on a ``clk`` edge counted
+from the edge that ends the event's cycle: ``DROPPED_RECORDS`` on that edge, a
+``STATUS`` bit, ``DROPPED_WORDS``, ``REJECTED_TRIGGERS`` and ``RADIALS`` on the
+next, and ``SKID_HIGH_WATER`` and ``RELEASE_LATENCY`` on the one after. The
+events are the input cycle of a dropped word or a rejected trigger, the release
+of the trigger for bits 0 and 1, ``RELEASE_LATENCY`` and ``RADIALS`` (the
+release of a block's final pulse), the cycle of each occupancy for
+``SKID_HIGH_WATER``, and the cycle in which a record finds the FIFO full. For
+bit 2 it is the third lane advance after the release of the trigger that ends
+the short pulse, so that bit needs three words after the trigger. After ``aresetn`` rises, ``s_axil_arready`` and the write path
 wake on the first edge after the synchronizer releases, so the first transfer
 is taken at the fourth ``aclk`` edge.
 
@@ -441,8 +451,8 @@ Requests that meet
    * - Write address and data
      - A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
        both high. Either may come first. ``s_axil_awready`` and
-       ``s_axil_wready`` rise together on the edge after both valids are
-       seen, for one cycle. The write is taken on the next edge, where
+       ``s_axil_wready`` rise together, for one cycle, on the first ``aclk``
+       edge at which both valids are high and ``s_axil_bvalid`` is low. The write is taken on the next edge, where
        ``s_axil_bvalid`` rises, and ``s_axil_bvalid`` holds until
        ``s_axil_bready``. No new write is taken while ``s_axil_bvalid`` is
        high.
@@ -506,9 +516,19 @@ Requests that meet
        synchronizer asserts its synchronous reset on an ``aclk`` edge A, and
        the committed set returns to its defaults on the next ``aclk`` edge,
        two ``clk`` edges after A; the ``COMMIT``'s values are lost. Every
-       copy from that edge on, up to and including the first copy after the
-       synchronizer releases, carries news and sets bit 6. A copy on that
-       edge still takes the old set, later ones the defaults.
+       copy from that edge on, up to and including the first copy on a
+       ``clk`` edge after the ``aclk`` edge at which the synchronizer
+       releases, the second ``aclk`` edge after ``aresetn`` rises, carries
+       news and sets bit 6. A copy on that edge carries news and keeps the
+       window open. A copy on the edge where the committed set returns to its
+       defaults still takes the old set, later ones the defaults.
+   * - ``aresetn`` asserted just before the ``aclk`` edge that would take a
+       ``COMMIT`` or a ``STATUS`` write
+     - The write is taken whole or not at all. A ``COMMIT`` leaves the
+       committed set old or new, never a mix, and a ``STATUS`` write clears
+       every bit of its mask or none. No response follows, since
+       ``s_axil_bvalid`` is held low from the moment ``aresetn`` falls. This
+       holds when the master's valids fall with ``aresetn`` too.
    * - Access in the first cycle after a reset ends
      - After ``aresetn``: the first write, a ``COMMIT`` or a ``STATUS``
        clear among them, is taken at the fourth ``aclk`` edge at the earliest
@@ -586,7 +606,8 @@ Registers
 
 Every other address keeps the access, reset value and fields of the register
 map above. ``RANGE_DELAY`` of trip 1 stays at 0x040 (flag 0) and 0x044
-(flag 1), and 0x050 to 0x07C are unmapped in both blocks. 0x048 and 0x04C act
+(flag 1), and 0x040 + 8 ``TRIPS`` to 0x07C are unmapped (0x050 to 0x07C in
+both blocks). 0x048 and 0x04C act
 as every other unmapped address. A read returns zero whatever was written. A
 write is taken with the usual handshake and an OKAY response on
 ``s_axil_bresp``, and changes nothing: the word still reads zero, a

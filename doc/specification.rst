@@ -318,8 +318,8 @@ The phase is right while the carrier lies within 1/64 of the sample rate
 (3.125 MHz at 200 MS/s) of the IF, where the 64-sample sum has its first null.
 Beyond it the phase turns by half a turn. The filter leaves the image about
 36 dB down, and after decimation it lands at minus the offset, so a single
-fit's frequency error depends on the burst phase, up to 1.5% of the offset at
-1 MHz. The error averages out over bursts of random phase. A burst with no energy at the
+fit's frequency error depends on the burst phase, up to 1.7% of the offset at
+1 MHz for burst amplitudes of 700 and more (2.1% at 100). The error averages out over bursts of random phase. A burst with no energy at the
 carrier, such as a missing burst, gives ``cordic(0, 0)`` and so a large AFC
 step (``afc_word`` = 1,163,700 at the reset IF). The receiver controller
 must ignore the AFC word of a pulse that it did not transmit.
@@ -522,8 +522,11 @@ and the V power. Each SRAM is read once and written once per gate. Gates come
 at most once every 16 cycles, so the read-modify-write of one gate ends before
 the next gate's read. SRAMs hold no reset state. No result depends on their
 contents before the first write of a block, except where a gate was abandoned
-(see Trip lanes). A later pulse then adds to what the store held before, the
-gate's records in that block are undefined, and the short-pulse status bit
+(see Trip lanes). A later pulse then adds to what the store held before, and
+the moments, velocity and corrected flag of the gate's records in that block
+are undefined, as are the velocities and corrected flags of later radials that
+pair with them or are checked against them. The records still leave with their
+gate, trip, flag, unfolded bit and radial number. The short-pulse status bit
 tells the host to discard the radial.
 
 
@@ -624,8 +627,9 @@ Records and the stream
 
 Each gate of a radial gives a record of two 64-bit beats, in the format that
 the interface description gives. Records of one trip leave in gate order. The
-record FIFO holds 16 whole records and covers short ``m_axis_tready`` stalls. A
-record that finds the FIFO full is dropped whole, and the dropped-record counter
+record FIFO holds 16 whole records and covers short ``m_axis_tready`` stalls.
+One more record waits in the output register, so behind a stalled stream 17
+records wait and the 18th is dropped. A record that finds the FIFO full is dropped whole, and the dropped-record counter
 counts it. With records waiting and ``m_axis_tready`` high, beats leave on
 consecutive ``aclk`` edges, one record every two. Records leave at 2 x TRIPS
 beats per gate, at most 0.25 beats a
@@ -664,8 +668,27 @@ resets:
   committed configuration, the counters and the status bits.
 
 A reset therefore changes a register that the other domain reads only on a
-clock edge, and that crossing stays timed. ``test_mode`` bypasses both
-synchronizers.
+clock edge, and that crossing stays timed. In the edges before its
+synchronous reset acts, such a register also never samples a signal that the
+asynchronous reset is changing, directly or through the registers and clock
+gates in front of it, so that it takes an old value or a new one, never a mix:
+
+* Records enter the FIFO through a stage without asynchronous reset, behind
+  the unfolder's record, which has no reset, and its valid, which has.
+* The counters and the radial count count registered events. The skid
+  buffer's occupancy and the release latency pass a value register without
+  reset behind an asynchronously cleared valid, then a second one behind a
+  synchronously reset valid, before the high-water mark and the worst latency
+  take them.
+* The committed set is two banks and a select register. The bank not in use
+  takes the written set on the ``aclk`` edge after each write, and a
+  ``COMMIT`` flips the select, so one register decides whether it is taken.
+* The ``STATUS`` clear mask is loaded on the edge that raises
+  ``s_axil_awready``, and the clear toggle alone decides the clear.
+* The stream's read pointer decides on synchronously reset copies of the
+  output register's valid and last.
+
+``test_mode`` bypasses both synchronizers.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -689,16 +712,20 @@ synchronizers.
 
 ``rst_n`` empties the FIFO on the edge at which its synchronous reset takes
 effect, two ``clk`` edges after the port falls. A record moved into the output
-register by then is sent whole. While the ``aclk`` side is in reset, records
-written by the ``clk`` side are discarded and not counted. With both sides in
-reset both pointers go to 0.
+register by then is sent whole. Records that reach the FIFO after ``aresetn``
+falls and before the ``aclk`` edge at which its synchronizer releases are
+discarded and not counted. Only a record that finds the FIFO full on a ``clk``
+edge up to the ``aclk`` edge at which the synchronous reset first acts, the
+third after the fall, is dropped and counted. With both sides in reset both
+pointers go to 0.
 
 Minimum lengths. ``rst_n`` must be low for at least 8 ``clk`` cycles and
 ``aresetn`` for at least 8 ``aclk`` cycles. That covers the two synchronizer
 stages, the synchronous reset's own edge and the FIFO pointer update in the
 other domain, with margin. After ``aresetn`` rises the AXI4-Lite port accepts
-its first transfer at the fourth ``aclk`` edge at the earliest. After ``rst_n``
-rises the first word is accepted at the third ``clk`` edge at the earliest.
+its first transfer at the fourth ``aclk`` edge at the earliest. A word on the
+ports at the third ``clk`` edge after ``rst_n`` rises is accepted, and words at the
+first two edges are lost.
 
 
 Modes
