@@ -378,7 +378,7 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 
 # The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
 # SIGNOFF_FLAGS takes --record or --release.
-# what one level alone has: sagato_rcp's proof against release 1.2, the derivative's routed utilization
+# what one level alone has: sagato_rcp's proof against release 1.4, the derivative's routed utilization
 LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-selftest,check-utilization)
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
@@ -458,20 +458,25 @@ equiv-selftest: $(CHECK_NETLIST) $(ECO_REGISTERS)
 		echo "the equivalence self-test passed a port pattern that matches nothing"; exit 1; fi
 	grep "^EQUIVALENCE FAIL: no gate of a dual pair drives" $(CHECK_DIR)/equiv_no_match.log
 
-# release 1.3 RTL against release 1.2's, register by register, with each clock gate taken as an enable
-RELEASE_BASE := 8cf0855
+# The RTL against release 1.4's (ad89976, whose RTL is that of release 1.3), register by register, with each clock
+# gate taken as an enable. The registers that release 1.5 changes, adds or removes, and those whose next state reads
+# them, are listed with their reasons in RELEASE_CHANGES and left out. Every other register, output and SRAM input
+# must pair and prove.
+RELEASE_BASE := ad89976
+RELEASE_CHANGES := scripts/prove_release_changes.txt
 PROVE_RELEASE_DIR := build/prove_release
 
 .PHONY: prove-release prove-release-selftest
 
-prove-release:
-	python3 scripts/prove_release.py --base $(RELEASE_BASE) --kit $(KIT_DIR) --out $(PROVE_RELEASE_DIR) \
-		--jobs 2 --timeout 1200
+prove-release: scripts/prove_release.py $(RELEASE_CHANGES)
+	python3 scripts/prove_release.py --base $(RELEASE_BASE) --changes $(RELEASE_CHANGES) --kit $(KIT_DIR) \
+		--out $(PROVE_RELEASE_DIR) --jobs 2 --timeout 1200
 
-# a gate that misses a write, a changed register, a gate output on data and an added register must each fail
-prove-release-selftest:
-	python3 scripts/prove_release.py --base $(RELEASE_BASE) --kit $(KIT_DIR) --out $(PROVE_RELEASE_DIR)/selftest \
-		--jobs 4 --timeout 1800 --selftest
+# A gate that misses a write, a changed register, a gate output on data and an added register outside the list
+# must each fail, and so must a list with an unparsed line, an entry that matches nothing or an entry that proves.
+prove-release-selftest: scripts/prove_release.py $(RELEASE_CHANGES)
+	python3 scripts/prove_release.py --base $(RELEASE_BASE) --changes $(RELEASE_CHANGES) --kit $(KIT_DIR) \
+		--out $(PROVE_RELEASE_DIR)/selftest --jobs 4 --timeout 1800 --selftest
 
 # The power breakdown's units below the level's prefix; a unit that matches no instance, a wrong prefix and
 # tables that do not add up must each fail.

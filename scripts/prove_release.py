@@ -26,7 +26,7 @@ STATEFUL = re.compile(r"^\$(_(DFF|DFFE|SDFF|SDFFE|SDFFCE|ALDFF|ALDFFE|DFFSR|DFFS
                       r"print|live|fair)$")
 
 # Register names that differ between the releases. Each FIFO entry is named u_stream.fifo[ENTRY], 128 bits wide.
-# Release 1.2 packs the entries into the vector u_stream.fifo and release 1.3 holds each in
+# Release 1.2 packs the entries into the vector u_stream.fifo and release 1.3 and later hold each in
 # u_stream.g_entry[ENTRY].word. A word of an array that maps as a memory is named MEMORY[WORD].
 PACKED_ENTRIES = {"u_stream.fifo": 128}
 RENAMES = [(re.compile(r"^u_stream\.g_entry\[(\d+)\]\.word$"), r"u_stream.fifo[\1]")]
@@ -423,7 +423,61 @@ def cut(netlist, macros):
     pins = {name: len(port["bits"]) for name, port in netlist.ports.items() if name.startswith("pin(")}
     cuts = {name: len(port["bits"]) for name, port in netlist.ports.items() if name.startswith("cut(")}
     ports = {name: len(port["bits"]) for name, port in netlist.ports.items()}
-    return {"registers": table, "outputs": outputs, "pins": pins, "cuts": cuts, "inputs": inputs, "ports": ports}
+    return {"registers": table, "outputs": outputs, "pins": pins, "cuts": cuts, "inputs": inputs, "ports": ports,
+            "reads": register_reads(netlist)}
+
+
+# the registers in each output port's cone, taken a whole cell at a time
+def register_reads(netlist):
+    registers = sorted(name[len("state("):-1] for name, port in netlist.ports.items()
+                       if port["direction"] == "input" and name.startswith("state("))
+    state = {}
+    for index, name in enumerate(registers):
+        for bit in netlist.ports[f"state({name})"]["bits"]:
+            state[bit] = 1 << index
+    sources = {}
+    driver = {}
+    for cell_name, cell in netlist.cells.items():
+        sources[cell_name] = {bit for port, bits in cell["connections"].items()
+                              if cell["port_directions"].get(port) == "input" for bit in bits if isinstance(bit, int)}
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        driver[bit] = cell_name
+
+    def mask_of(bit):
+        return state.get(bit, 0) | (masks[driver[bit]] if bit in driver else 0)
+
+    # Depth first without recursion. A cell that is reached again while open closes a loop.
+    masks = {}
+    for start in netlist.cells:
+        stack = [(start, False)]
+        open_cells = set()
+        while stack:
+            cell_name, done = stack.pop()
+            if done:
+                masks[cell_name] = 0
+                for bit in sources[cell_name]:
+                    masks[cell_name] |= mask_of(bit)
+                open_cells.discard(cell_name)
+            elif cell_name not in masks:
+                if cell_name in open_cells:
+                    raise CheckError(f"combinational loop through {cell_name}")
+                open_cells.add(cell_name)
+                stack.append((cell_name, True))
+                stack.extend((driver[bit], False) for bit in sources[cell_name]
+                             if bit in driver and driver[bit] not in masks)
+
+    reads = {}
+    for name, port in netlist.ports.items():
+        if port["direction"] == "output":
+            mask = 0
+            for bit in port["bits"]:
+                if isinstance(bit, int):
+                    mask |= mask_of(bit)
+            reads[name] = [register for index, register in enumerate(registers) if mask >> index & 1]
+    return reads
 
 
 def prepare_side(side, rtl_root, work, libraries, macros, clock):
@@ -477,29 +531,61 @@ write_rtlil {work / 'step.il'}
     return summary
 
 
+# Each problem goes with the register it concerns, if any, so that the list of changes can take it.
 def pair(old, new):
     problems = []
     for name in sorted(set(old["registers"]) | set(new["registers"])):
         if name not in new["registers"]:
-            problems.append(f"unpaired register {name} (release 1.2 only)")
+            problems.append((name, f"unpaired register {name} (base only)"))
         elif name not in old["registers"]:
-            problems.append(f"unpaired register {name} (release 1.3 only)")
+            problems.append((name, f"unpaired register {name} (present RTL only)"))
         else:
             a, b = old["registers"][name], new["registers"][name]
             if a["bits"] != b["bits"]:
                 extra = sorted(set(a["bits"]) ^ set(b["bits"]))
-                problems.append(f"unpaired bits of register {name}: {extra[:8]}")
+                problems.append((name, f"unpaired bits of register {name}: {extra[:8]}"))
             if a["clocks"] != b["clocks"]:
-                problems.append(f"register {name} is clocked by {a['clocks']} in release 1.2 and "
-                                f"{b['clocks']} in release 1.3")
+                problems.append((name, f"register {name} is clocked by {a['clocks']} in the base and "
+                                       f"{b['clocks']} in the present RTL"))
     for group in ("outputs", "pins", "cuts"):
         for name in sorted(set(old[group]) | set(new[group])):
             if old[group].get(name) != new[group].get(name):
-                problems.append(f"unpaired {group[:-1]} {name}: {old[group].get(name)} bits in release 1.2, "
-                                f"{new[group].get(name)} in release 1.3")
+                problems.append((None, f"unpaired {group[:-1]} {name}: {old[group].get(name)} bits in the base, "
+                                       f"{new[group].get(name)} in the present RTL"))
     if old["inputs"] != new["inputs"]:
-        problems.append(f"input ports differ: {sorted(set(old['inputs']) ^ set(new['inputs']))}")
+        problems.append((None, f"input ports differ: {sorted(set(old['inputs']) ^ set(new['inputs']))}"))
     return problems
+
+
+# The list of changes holds one register name a line, where * stands for any text, under a comment that gives the
+# reason. Each entry takes the registers of either side that it matches and that no entry above it took.
+def read_changes(text, source):
+    entries = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if not re.fullmatch(r"[A-Za-z_][\w.\[\]*]*", line):
+            raise CheckError(f"{source} line {number} is not a register name or pattern: {line}")
+        entries.append((line, re.compile(re.escape(line).replace(r"\*", ".*"))))
+    if not entries:
+        raise CheckError(f"{source} lists no register")
+    return entries
+
+
+def left_out(changes, old, new):
+    owner = {}
+    problems = []
+    names = sorted(set(old["registers"]) | set(new["registers"]))
+    for entry, pattern in changes:
+        matched = [name for name in names if pattern.fullmatch(name)]
+        taken = [name for name in matched if name not in owner]
+        if not matched:
+            problems.append(f"list entry {entry} matches no register")
+        elif not taken:
+            problems.append(f"list entry {entry} matches only registers of the entries above it")
+        owner.update((name, entry) for name in taken)
+    return owner, problems
 
 
 # Both steps go into one module, paired by port and net name. Logic that is the same on both sides merges, so
@@ -565,7 +651,7 @@ def prove(old_work, new_work, work, clock, unpaired):
     return points, dropped, attempt
 
 
-def check(base, new_root, out_dir, kit, jobs, clock, old_cache=None, say=print):
+def check(base, new_root, out_dir, kit, jobs, clock, changes, old_cache=None, say=print):
     libraries, macros = kit_libraries(kit)
     out_dir.mkdir(parents=True, exist_ok=True)
     for pattern in ("prove_*", "status_*", "equiv_cells_*", "blacklist.txt"):
@@ -586,19 +672,28 @@ def check(base, new_root, out_dir, kit, jobs, clock, old_cache=None, say=print):
         results["old"] = json.loads((old_cache / "summary.json").read_text())
     prepared = time.monotonic() - started
     old, new = results["old"], results["new"]
-    for side, label in (("old", "release 1.2"), ("new", "release 1.3")):
+    for side, label in (("old", "base"), ("new", "present")):
         for name, flops, ports in results[side]["gates"]:
             say(f"{label} gate {name}: {flops} flip-flop bits and {ports} memory or SRAM ports take its enable")
 
-    problems = pair(old, new)
+    # A listed register of both sides still pairs as a cut point, so that a register that reads it is proved
+    # against the same value, but its own next state need not prove.
+    owner, problems = left_out(changes, old, new)
+    problems += [text for name, text in pair(old, new) if name not in owner]
     # ports that pair with none stay out of the proof, which proves the rest
     unpaired = sorted(name for name in set(old["ports"]) | set(new["ports"])
                       if old["ports"].get(name) != new["ports"].get(name))
     points, dropped, attempts = prove(old_work, out_dir / "new_work", out_dir, clock, unpaired)
     proved = time.monotonic() - started - prepared
+    listed_points = {f"next({name})" for name in owner}
     for name in sorted(points):
-        if points[name][1]:
+        if points[name][1] and name not in listed_points:
             problems.append(f"unproved {name}: {points[name][1]} of {sum(points[name])} bits")
+    # a listed register that proves equal does not belong on the list
+    for name in sorted(owner):
+        point = points.get(f"next({name})")
+        if point and not point[1]:
+            problems.append(f"listed register {name} proves equal to the base ({owner[name]})")
     say(f"{len(dropped)} named nets differ and left the pairing, {attempts} tries" +
         (f": {' '.join(dropped[:20])}" if dropped else ""))
 
@@ -607,54 +702,92 @@ def check(base, new_root, out_dir, kit, jobs, clock, old_cache=None, say=print):
         done = [name for name in paired if not points[port(name)][1]]
         return len(names), len(done)
 
-    registers = sorted(set(old["registers"]) & set(new["registers"]))
+    registers = sorted(set(old["registers"]) & set(new["registers"]) - set(owner))
     register_bits = sum(len(old["registers"][name]["bits"]) for name in registers)
     register_count, register_proved = tally(registers, lambda name: f"next({name})")
     output_count, output_proved = tally(sorted(set(old["outputs"]) & set(new["outputs"])), lambda name: name)
     pin_count, pin_proved = tally(sorted(set(old["pins"]) & set(new["pins"])), lambda name: name)
     nets = [entry for name, entry in points.items() if name.startswith("net(")]
-    points_total = sum(sum(entry) for entry in points.values())
-    points_proved = sum(entry[0] for entry in points.values())
+    compared = [entry for name, entry in points.items() if name not in listed_points]
+    points_total = sum(sum(entry) for entry in compared)
+    points_proved = sum(entry[0] for entry in compared)
+
+    # left out, by list entry
+    def amount(count, bits):
+        if not count:
+            return "none"
+        return f"{count} register{'s' if count != 1 else ''} ({bits} bit{'s' if bits != 1 else ''})"
+
+    for entry, pattern in changes:
+        counts = []
+        for side in (old, new):
+            taken = [name for name in side["registers"] if owner.get(name) == entry]
+            counts.append(amount(len(taken), sum(len(side["registers"][name]["bits"]) for name in taken)))
+        say(f"left out {entry}: {counts[0]} in the base, {counts[1]} in the present RTL")
+    left = [sum(1 for name in side["registers"] if name in owner) for side in (old, new)]
+    left_bits = [sum(len(side["registers"][name]["bits"]) for name in side["registers"] if name in owner)
+                 for side in (old, new)]
+
+    # Proved registers and outputs that read a listed register have the base's function, but their values
+    # follow that register's new behaviour.
+    readers = sorted(name for name, reads in new["reads"].items()
+                     if name not in listed_points and name in points and not points[name][1]
+                     and any(register in owner for register in reads))
+    say(f"{len(readers)} proved registers and outputs read a listed register" +
+        (f": {' '.join(readers)}" if readers else ""))
+
     for problem in problems:
         say(problem)
     verdict = "PASS" if not problems else "FAIL"
-    say(f"prove-release {verdict}: {register_count} registers paired ({register_bits} bits), {register_proved} "
-        f"proved; {output_count} outputs paired, {output_proved} proved; {pin_count} SRAM inputs paired, "
-        f"{pin_proved} proved; {len(nets)} named nets paired as cut points; {points_proved} of {points_total} "
-        f"bits proved; {len(problems)} problems; prepare {prepared:.0f} s, proof {proved:.0f} s")
+    say(f"prove-release {verdict}: {register_proved} of {register_count} registers outside the list proved "
+        f"({register_bits} bits), {output_proved} of {output_count} outputs, {pin_proved} of {pin_count} SRAM "
+        f"inputs; {len(changes)} list entries leave out {left[0]} registers ({left_bits[0]} bits) of the base and "
+        f"{left[1]} ({left_bits[1]} bits) of the present RTL; {len(nets)} named nets paired as cut points; "
+        f"{points_proved} of {points_total} compared bits proved; {len(problems)} "
+        f"problem{'s' if len(problems) != 1 else ''}; "
+        f"prepare {prepared:.0f} s, proof {proved:.0f} s")
     return not problems
 
 
-# self-test: copies of the release 1.3 RTL that must fail, each for its own reason
+# self-test: changes to the present RTL outside the list that must fail, each for its own reason
 MUTANTS = [
-    ("missed_write", "rcp_stream_out.sv", ".enable(entry_write[entry]),",
-     ".enable(entry_write[entry] & (entry != 5 || !rec_data[0])),",
-     r"^unproved next\(u_stream\.fifo\[5\]\):"),
-    ("changed_function", "rcp_stream_out.sv", "drop && dropped_records != '1",
-     "drop && dropped_records != 32'hFFFF_FFFE",
-     r"^unproved next\(u_stream\.dropped_records\):"),
+    ("missed_write", "rcp_burst_fitter.sv", ".enable(burst_shift),",
+     ".enable(burst_shift & ~in_burst[0]),",
+     r"^unproved next\(u_fit\.burst\):"),
+    ("changed_function", "rcp_lane_ctrl.sv", "\n                       | (next_range_delay != range_delay);", ";",
+     r"^unproved next\(u_ctrl\.layout_change\):"),
     ("gate_on_data", "rcp_burst_fitter.sv", "burst[31] <= in_burst;",
      "burst[31] <= in_burst ^ {27'd0, burst_clk};",
      r"GCLK reaches .* which is not a register clock"),
     ("extra_register", "rcp_stream_out.sv", "  // read side\n",
      "  logic drop_seen;\n  always_ff @(posedge clk) drop_seen <= drop;\n\n  // read side\n",
-     r"^unpaired register u_stream\.drop_seen \(release 1\.3 only\)"),
+     r"^unpaired register u_stream\.drop_seen \(present RTL only\)"),
+]
+
+# entries added to the list, on the present RTL
+BAD_ENTRIES = [
+    ("unmatched_entry", "u_regs.no_such_register", r"^list entry u_regs\.no_such_register matches no register$"),
+    ("proved_entry", "u_ctrl.layout_change",
+     r"^listed register u_ctrl\.layout_change proves equal to the base \(u_ctrl\.layout_change\)$"),
 ]
 
 
-def mutant(name, file, old_text, new_text, expected, base, out_dir, kit, clock):
+def mutant(name, file, old_text, new_text, expected, base, out_dir, kit, clock, changes, entry=None):
     folder = out_dir / name
     if folder.exists():
         shutil.rmtree(folder)
     shutil.copytree(ROOT / "rtl", folder / "rtl")
-    source = folder / "rtl" / file
-    text = source.read_text()
-    if text.count(old_text) != 1:
-        raise CheckError(f"mutant {name}: the text to change is not found once in {file}")
-    source.write_text(text.replace(old_text, new_text))
+    if file:
+        source = folder / "rtl" / file
+        text = source.read_text()
+        if text.count(old_text) != 1:
+            raise CheckError(f"mutant {name}: the text to change is not found once in {file}")
+        source.write_text(text.replace(old_text, new_text))
+    if entry:
+        changes = changes + read_changes(entry, name)
     lines = []
     try:
-        passed = check(base, folder, folder, kit, 1, clock, old_cache=out_dir / "reference" / "old_work",
+        passed = check(base, folder, folder, kit, 1, clock, changes, old_cache=out_dir / "reference" / "old_work",
                        say=lines.append)
     except CheckError as error:
         passed = False
@@ -663,7 +796,7 @@ def mutant(name, file, old_text, new_text, expected, base, out_dir, kit, clock):
     (folder / "result.log").write_text(output + "\n")
     reason = re.search(expected, output, re.M)
     summary = [line for line in lines if line.startswith("prove-release")]
-    report = [f"self-test: mutant {name}: " + (summary[0] if summary else "no summary")]
+    report = [f"self-test: {name}: " + (summary[0] if summary else "no summary")]
     if passed:
         return report, f"{name} passed"
     if not reason:
@@ -672,24 +805,34 @@ def mutant(name, file, old_text, new_text, expected, base, out_dir, kit, clock):
     return report, None
 
 
-def selftest(base, out_dir, kit, jobs, clock):
-    print("self-test: release 1.3 as it stands must pass")
-    if not check(base, ROOT, out_dir / "reference", kit, min(jobs, 2), clock):
-        raise CheckError("the unchanged release 1.3 RTL does not pass, so the self-test shows nothing")
+def selftest(base, out_dir, kit, jobs, clock, changes):
     failures = []
+    # a line that is no register name stops the check before any proof
+    try:
+        read_changes("u_regs.status extra words\n", "unparsed_line")
+        failures.append("unparsed_line passed")
+    except CheckError as error:
+        print(f"self-test: unparsed_line failed as it must: {error}")
+
+    print("self-test: the present RTL as it stands must pass")
+    if not check(base, ROOT, out_dir / "reference", kit, min(jobs, 2), clock, changes):
+        raise CheckError("the present RTL does not pass, so the self-test shows nothing")
+    cases = MUTANTS + [(name, None, None, None, expected, entry) for name, entry, expected in BAD_ENTRIES]
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(mutant, *entry, base, out_dir, kit, clock) for entry in MUTANTS]
+        futures = [pool.submit(mutant, *case[:5], base, out_dir, kit, clock, changes, *case[5:]) for case in cases]
         for future in futures:
             report, failure = future.result()
             print("\n".join(report))
             if failure:
                 failures.append(failure)
-    return failures
+    return failures, len(cases) + 1
 
 
 def main():
-    parser = argparse.ArgumentParser(description="release 1.3 RTL against release 1.2, register by register")
-    parser.add_argument("--base", required=True, help="commit of release 1.2")
+    parser = argparse.ArgumentParser(description="the present RTL against a base release, register by register, "
+                                                 "except the registers of a list of changes")
+    parser.add_argument("--base", required=True, help="commit of the base release")
+    parser.add_argument("--changes", type=Path, required=True, help="registers that differ from the base")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--kit", type=Path, default=None, help="libs.ref of the kit")
     parser.add_argument("--jobs", type=int, default=2)
@@ -701,19 +844,22 @@ def main():
     clock = Clock(args.timeout)
     started = time.monotonic()
     try:
+        if not args.changes.is_file():
+            raise CheckError(f"missing list of changes {args.changes}")
+        changes = read_changes(args.changes.read_text(), args.changes)
         kit = args.kit
         if kit is None:
             if "PDK_ROOT" not in os.environ:
                 raise CheckError("PDK_ROOT is not set")
             kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
         if args.selftest:
-            failures = selftest(args.base, args.out.resolve(), kit, args.jobs, clock)
+            failures, cases = selftest(args.base, args.out.resolve(), kit, args.jobs, clock, changes)
             for failure in failures:
                 print(f"self-test: {failure}")
-            print(f"prove-release self-test {'PASS' if not failures else 'FAIL'}: {len(MUTANTS) - len(failures)} "
-                  f"of {len(MUTANTS)} mutants failed as they must, {time.monotonic() - started:.0f} s")
+            print(f"prove-release self-test {'PASS' if not failures else 'FAIL'}: {cases - len(failures)} "
+                  f"of {cases} bad inputs failed as they must, {time.monotonic() - started:.0f} s")
             return 0 if not failures else 1
-        passed = check(args.base, ROOT, args.out.resolve(), kit, args.jobs, clock)
+        passed = check(args.base, ROOT, args.out.resolve(), kit, args.jobs, clock, changes)
         print(f"wall clock {time.monotonic() - started:.0f} s")
         return 0 if passed else 1
     except CheckError as error:
