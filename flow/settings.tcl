@@ -91,9 +91,6 @@ set scan_out_buffer sg13g2_buf_2
 set asynchronous_inputs {rst_n aresetn}
 set scan_band_height 30.0
 
-# placement
-set place_density 0.56
-
 # spare cells: the mix of one group, its reach and the pitch of its lattice
 set spare_prefix spare_
 set spare_mix {inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 aoi22 sg13g2_a22oi_1

@@ -16,6 +16,9 @@ set skid_channel 100.0
 
 set pin_file flow/pins.tsv
 
+# target density of global placement
+set place_density 0.56
+
 # global route as released, with no rounds against gcell edges over capacity
 set congestion_rounds 0
 set congestion_reach 0.0

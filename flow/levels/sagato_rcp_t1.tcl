@@ -17,6 +17,10 @@ set skid_channel 100.0
 
 set pin_file flow/levels/sagato_rcp_t1_pins.tsv
 
+# Target density of global placement. At 0.56 the logic around the skid buffer filled the channel between its two
+# stores, where the sample pins and both stores' pins meet, and 144 gcells overflowed at the first global route.
+set place_density 0.50
+
 # rounds of padding around gcell edges over capacity after the first global route
 set congestion_rounds 2
 set congestion_reach 20.0
