@@ -25,4 +25,5 @@ SCAN_SHIFT_SIM = poppy verilate
 
 # four-state simulation, and the equivalence proof against the RTL
 FOUR_STATE_SIM = poppy sim -nospecify --threads 4 --top four_state_sim
+RESET_TEAR_SIM = poppy sim -nospecify --threads 4 --top reset_tear_sim
 EQUIVALENCE = python3 tools/eqcheck_job.py --wall 480 --tries 16
