@@ -346,7 +346,7 @@ check-route: $(FLOW_DIR)/final.def
 
 # the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
 CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-release prove-release-selftest \
-	power-breakdown-selftest
+	power-breakdown-selftest reset-tear reset-tear-selftest
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
 	check-pins check-pins-selftest check-spares check-spares-selftest \
 	layout-signoff equiv equiv-selftest \
@@ -439,6 +439,23 @@ four-state-selftest:
 		--out $(CHECK_DIR)/four_state/no_top > $(CHECK_DIR)/four_state/no_top.log 2>&1; then \
 		echo "four_state_sim passed a netlist without the top"; exit 1; fi
 	grep "^FOUR STATE FAIL: no module $(DESIGN) in" $(CHECK_DIR)/four_state/no_top.log
+
+# Each reset alone, a little before a clk or aclk edge at which a register that the other domain reads would change,
+# with every register whose input the assertion changes taking its old or its new value bit by bit. Release 1.4's
+# RTL, read from git, must fail the records, committed set and STATUS checks.
+RESET_TEAR_BASE := 09429b5
+RESET_TEAR_DIR := $(CHECK_DIR)/reset_tear
+
+.PHONY: reset-tear reset-tear-selftest
+
+reset-tear:
+	rm -rf $(RESET_TEAR_DIR)/rtl
+	python3 scripts/reset_tear.py --simulator "$(RESET_TEAR_SIM)" --out $(RESET_TEAR_DIR)/rtl
+
+reset-tear-selftest:
+	rm -rf $(RESET_TEAR_DIR)/selftest
+	python3 scripts/reset_tear.py --simulator "$(RESET_TEAR_SIM)" --selftest $(RESET_TEAR_BASE) \
+		--out $(RESET_TEAR_DIR)/selftest
 
 # the spare flip-flops that a metal-only ECO took, paired by name with the RTL registers that they hold
 ECO_REGISTERS ?=
