@@ -383,7 +383,7 @@ LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-s
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
-	check-lane-paths-selftest mutant-tests power-breakdown-selftest $(LEVEL_CHECKS)
+	check-lane-paths-selftest mutant-tests power-breakdown-selftest reset-tear reset-tear-selftest $(LEVEL_CHECKS)
 SIGNOFF_FLAGS ?=
 
 signoff:
