@@ -425,7 +425,7 @@ Each run has its record beside this file.
      -
    * - `release_1_4 <release_1_4.rst>`_
      - ad89976
-     - make signoff --release from a clean clone, sagato_rcp_t1, SIGNOFF PASS, 51.9 mW; sagato_rcp rebuilds release 1.3's DEF
+     - make signoff --release from a clean clone, sagato_rcp_t1, SIGNOFF PASS, 51.9 mW; sagato_rcp SIGNOFF PASS on release 1.3's DEF, record 21 of 21
      - +0.291 (sign-off)
      - 0
      - +0.086 (sign-off, fast)

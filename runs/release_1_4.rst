@@ -65,12 +65,30 @@ A clean clone of ad89976 built ``sagato_rcp`` with ``make synth gds`` in
 (``release_1_3.rst``), and ``make prove-release prove-release-selftest``
 passed there: 482 registers (14,046 bits), 14 outputs and 177 SRAM inputs
 proved equal to release 1.2's, and 4 of 4 faulty copies failed (5 min 21 s
-in all). Its whole sign-off with the record check was not
-run at this commit. A run of ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone of 0f59a53 built the same final DEF and was stopped two minutes
-into its sign-off, when the derivative's run had to be repeated at ad89976
-(below) and two whole runs do not fit on the machine side by side. The record
-check of ``sagato_rcp`` at the release commit stays open.
+in all). A run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+of 0f59a53 built the same final DEF and was stopped two minutes into its
+sign-off, when the derivative's run had to be repeated at ad89976 (below),
+since two whole runs do not fit on the machine side by side.
+
+The whole run followed on its own, on another machine of the same kind:
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clean clone of ad89976,
+into an empty build folder, with layouts and checks of other work beside it.
+It built the final DEF of release 1.3 again (sha256 575a61c648ca1762..., GDS
+4349b70eab02eda6...) and ended as follows, with make's exit status 0 and
+every check of the project's own passing, in 73 min 29 s::
+
+   PASS  rtl          7 of 7 items passed, 4143 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... synth_cells=1.2642e+05 ... cell_area_um2=2.2168e+06 wire_length_um=6.1809e+06
+            power_mw=70.004 period_ns=8 setup_slack_ns=0.36618 hold_slack_ns=0.050646 ...
+   SIGNOFF PASS sagato_rcp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   prove-release PASS: 482 registers paired (14046 bits), 482 proved; 14 outputs paired, 14 proved;
+            177 SRAM inputs paired, 177 proved; ...
+   MUTANT TESTS PASS: 28 checks
+
+Its figures equal those of release 1.3 (``release_1_3.rst``), so the record
+check matched ``signoff.csv`` exactly.
 
 The first release run at 0f59a53
 --------------------------------
