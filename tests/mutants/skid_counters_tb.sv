@@ -55,14 +55,10 @@ module skid_counters_tb;
 
   always #4 clk = ~clk;
 
-  int drops = 0;
-  int rejects = 0;
-  int errors = 0;
-
-  always @(negedge clk) begin
-    drops += drop_event;
-    rejects += reject_event;
-  end
+  int   drops = 0;
+  int   rejects = 0;
+  int   errors = 0;
+  logic tracking = 1'b0;
 
   task automatic fail(input string text);
     if (errors < 5) begin
@@ -70,6 +66,33 @@ module skid_counters_tb;
     end
     errors++;
   endtask
+
+  // Each counter takes an event on the clk edge after the one that registers it, and the high-water
+  // mark takes the occupancy of cycle k on the edge that ends cycle k + 2.
+  logic [8:0] occupancy_history [3] = '{default: '0};
+  logic [8:0] high_water_expected = '0;
+
+  always @(negedge clk) begin
+    if (tracking && (dropped_words !== 32'(drops) || rejected_triggers !== 32'(rejects))) begin
+      fail($sformatf("dropped %0d rejected %0d after %0d and %0d events, expected one edge behind them",
+                     dropped_words, rejected_triggers, drops, rejects));
+    end
+    if (tracking && high_water !== high_water_expected) begin
+      fail($sformatf("high-water mark %0d, expected %0d", high_water, high_water_expected));
+    end
+    drops += drop_event;
+    rejects += reject_event;
+
+    occupancy_history[2] = occupancy_history[1];
+    occupancy_history[1] = occupancy_history[0];
+    occupancy_history[0] = dut.occupancy;
+    if (!tracking) begin
+      occupancy_history = '{default: '0};
+      high_water_expected = '0;
+    end else if (occupancy_history[2] > high_water_expected) begin
+      high_water_expected = occupancy_history[2];
+    end
+  end
 
   task automatic words(input int count, input logic trigger);
     for (int word = 0; word < count; word++) begin
@@ -106,6 +129,7 @@ module skid_counters_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+    tracking = 1'b1;
 
     // fill the buffer behind a held trigger entry
     rx_valid = 1'b1;
@@ -129,6 +153,7 @@ module skid_counters_tb;
     end
 
     // a full buffer drops triggers instead of rejecting them, so a reset empties it first
+    tracking = 1'b0;
     rst_n = 1'b0;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
