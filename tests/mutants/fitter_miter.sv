@@ -117,7 +117,7 @@ module fitter_miter #(
   assign facts[6] = !(fitting && age >= 16'd57) || u_original.delta_63_q == 32'(u_original.delta_63 >> 1);
 
   // every flip-flop of the two copies that does not depend on delta_63_q
-  logic [62:0] shared;
+  logic [63:0] shared;
 
   for (genvar word = 0; word < 32; word++) begin : g_burst
     assign shared[word] = u_original.burst[word] == u_mutant.burst[word];
@@ -166,6 +166,10 @@ module fitter_miter #(
   assign shared[61] = original_staged_freq == mutant_staged_freq && original_afc_word == mutant_afc_word;
   assign shared[62] = original_afc_update == mutant_afc_update
                    && (first || original_release_latency_max == mutant_release_latency_max);
+  assign shared[63] = u_original.latency_live == u_mutant.latency_live
+                   && u_original.latency_seen == u_mutant.latency_seen
+                   && (first || u_original.latency_valid == u_mutant.latency_valid)
+                   && u_original.latency_held == u_mutant.latency_held;
 
   // FACTS proves the facts on the original alone, and SHARED the shared flip-flops, which the
   // copies compute alike. The miter run assumes both and proves the rest.
@@ -175,7 +179,7 @@ module fitter_miter #(
         assert (facts[fact]);
       end
     end else if (SHARED) begin
-      for (int bit_index = 0; bit_index < 63; bit_index++) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
         assert (shared[bit_index]);
       end
     end else begin
