@@ -247,9 +247,13 @@ RTL first ran at one trip. Bench runs are named by their ``+test`` argument
      - serious
      - Every gated register keeps its own enable in the RTL, and its gate's
        enable is that enable or the OR of those of the registers behind it.
-     - ``make prove-release``: the RTL proved equal to release 1.2's,
-       register by register, with each gate taken as an enable; every bench
-       run on the RTL and on the netlists
+     - ``make prove-release``: the RTL proved equal to release 1.4's,
+       register by register, with each gate taken as an enable, outside the
+       registers that the reset mend changed, which include the FIFO entries
+       (``scripts/prove_release_changes.txt``; release 1.3's run proved every
+       register against release 1.2); every bench run on the RTL and on the
+       netlists; ``make reset-tear``, whose records check sees every entry
+       the output register loads
    * - DR-22
      - A gate that is shut while the chains shift. The 2,900 registers
        behind the new gates hold, and every chain through them breaks.

@@ -612,6 +612,43 @@ holds five. The release record gives the SHA-256 of its final DEF and GDS.
    * - Timing models, netlist, SPEF, SDC
      - written again (``make views``)
 
+Release 1.5 mends a hazard at the clock-domain crossings when either reset is
+asserted alone near a clock edge (design review DR-12, specification "Clocks
+and resets"), at both levels. ``ID`` is unchanged. Software sees the same
+registers and the same ``COMMIT``, copy, ``STATUS`` clear and reset edges; a
+few status registers take their events later (interface description,
+Registers).
+
+.. list-table:: What changed from release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+   * - Outline, signal pins, supply pins, macro places
+     - unchanged at both levels (``make check-pins``, the die goals);
+       ``sagato_rcp_t1`` is placed at a target density of 0.50 instead of 0.56
+   * - Cells, places, wires, every mask
+     - new at both levels, from synthesis of the release 1.5 RTL
+   * - Registers
+     - those of ``scripts/prove_release_changes.txt`` changed or added; every
+       other register keeps release 1.4's next-state function (``make
+       prove-release``)
+   * - Status registers
+     - ``DROPPED_WORDS``, ``REJECTED_TRIGGERS`` and ``RADIALS`` take an event
+       one ``clk`` edge later, ``SKID_HIGH_WATER`` and ``RELEASE_LATENCY`` two
+   * - Records
+     - enter the FIFO one ``clk`` cycle later; while ``aresetn`` holds, the
+       FIFO stays full until the synchronous reset acts
+   * - Timing exceptions
+     - the multicycle paths to the ``clk`` capture of ``COMMIT`` and
+       ``STATUS`` writes are gone with those registers; every path between
+       ``aclk`` and ``clk`` is timed in one ``clk`` period
+   * - Power in the workload, typical corner
+     - 72.3 mW against 70.0 (``sagato_rcp``), 54.3 mW against 51.9
+       (``sagato_rcp_t1``)
+   * - Abstract LEF, timing models, netlist, SPEF, SDC
+     - to be written again from the release 1.5 layouts (``make views``)
+
 
 Density and fill
 ----------------

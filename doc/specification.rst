@@ -912,8 +912,13 @@ bits 7:4 (doc/interface.rst). The change was made on the spare cells of release
 1.1, in the metal and via layers alone, so the outline, the base layers and the
 pins below stay those of release 1.1. Release 1.3 changed it for power alone:
 it added clock gates in front of registers that already had those enables, so
-every register keeps its value at every clock (``make prove-release``), and
-the layout was built again from synthesis on the same outline and pins.
+every register kept its value at every clock, and the layout was built again
+from synthesis on the same outline and pins. Release 1.5 changed it for a
+reset-assertion hazard at the clock-domain crossings (DR-12, Clocks and
+resets): the registers named in ``scripts/prove_release_changes.txt`` changed
+or were added, every other register keeps the next-state function of release
+1.4 (``make prove-release``), and both levels were laid out again from
+synthesis on their outlines and pins.
 
 The outline comes from the routed layout of the frozen RTL on a trial outline
 of 2930 x 1980 um (``runs/flow_trial.rst``, run B). There the cells took 2.097
