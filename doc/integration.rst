@@ -8,18 +8,18 @@ Metal2 and Metal3, its supply pins are upright TopMetal1 straps, and TopMetal2
 above it belongs to the chip. Ports, registers and behaviour are given in the
 interface description and the specification.
 
-Layout figures of release 1.3 come from its layout and whole sign-off
-(``runs/release_1_3.rst``, and ``runs/signoff_6.rst`` on the same layout), and
-its hand-off views from ``runs/views_5.rst``. The outline, the pins and the
-supply grid are those of release 1.1, whose run ``runs/signoff_4.rst`` some
-tables below still name, since the same scripts place them. Each figure
-names the run that made it and is given once in this document.
+Layout figures come from the project's own checks on the release 1.5
+layout, which was built again from synthesis on the outline, pins and supply
+grid of release 1.1. Sign-off figures and the hand-off views were not made
+again on that layout, so they name the release 1.3 layout and its runs
+(``runs/signoff_6.rst``, ``runs/views_5.rst``). Each figure names the check
+or run that made it and is given once in this document.
 
 
 Placement
 ---------
 
-.. list-table:: Outline (final DEF of ``runs/signoff_4.rst``)
+.. list-table:: Outline (final DEF of release 1.5)
    :header-rows: 1
    :widths: 30 70
 
@@ -81,9 +81,10 @@ Surroundings
 
 The block needs no halo for its own sake. Its cells and its ring keep the
 margins of the outline table, but its signal wires run out to the pins on the
-outline and come within 1.8 um of it elsewhere (a Metal4 wire along the west
-edge in the final DEF of ``runs/signoff_3.rst``, not measured again on the
-release 1.1 layout). Chip shapes outside the
+outline. In front of the pin groups they also run along the edge, with wire
+edges 0.74 um from it on Metal3 (south) and 0.86 um on Metal4 (west).
+Elsewhere they keep at least 3.26 um from it, a Metal4 wire along the west
+edge being the nearest (final DEF of release 1.5). Chip shapes outside the
 outline keep the spacing rules of the kit to it on Metal1 to Metal5. In front
 of each pin group the chip must leave free tracks on the layer of the pins,
 Metal2 below the south pins and Metal3 beside the west and east pins, so that
@@ -98,10 +99,10 @@ Signal pins
 
 The signal pins are fixed. The floorplan places each of them from
 ``flow/pins.tsv``, which holds the pins of release 1.0 (commit 926f6a3), so a
-change of the netlist or an ECO leaves every pin where it is. The abstract LEF
-of release 1.1 and the one written from the release 1.0 layout both equal that
-file, shape for shape (``make views``, ``runs/views_2.rst``), so the two
-releases have the same signal pins.
+change of the netlist or an ECO leaves every pin where it is. The final DEF of
+release 1.5 equals that file, shape for shape (``make check-pins``), and so do
+the abstract LEFs written from the layouts of releases 1.0, 1.1 and 1.3
+(``make views``, ``runs/views_2.rst``, ``runs/views_5.rst``).
 
 Each signal pin is a rectangle on the outline, 0.72 um deep. South pins are on
 Metal2 and 0.20 um wide. West and east pins are on Metal3 and 0.20 um high.
@@ -109,7 +110,7 @@ Neighbouring pins are at least two tracks apart, 0.96 um on the south edge and
 0.84 um on the others. Positions are pin centres along the edge, in um from the
 origin, for R0. The north edge has no pins.
 
-.. list-table:: Pins by edge and layer (final DEF of ``runs/signoff_4.rst``)
+.. list-table:: Pins by edge and layer (``flow/pins.tsv``, final DEF of release 1.5)
    :header-rows: 1
 
    * - Ports
@@ -196,7 +197,7 @@ straps of the two nets alternate every 37.8 um. Below them the straps feed the
 Metal1 rails of the rows, the horizontal sides of the ring on Metal5, and
 Metal5 straps across the SRAMs' Metal4 supply pins. None of these is a pin.
 
-.. list-table:: Supply pins (final DEF of ``runs/signoff_4.rst``)
+.. list-table:: Supply pins (final DEF of release 1.5)
    :header-rows: 1
 
    * - Net
@@ -291,7 +292,7 @@ the die centre, where its tree is built. The ``aclk`` trunk is padded so that
 its registers are clocked close to those of ``clk``. Both modes use the same
 tree.
 
-.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of ``runs/signoff_6.rst``, release 1.3)
+.. list-table:: Insertion delay in ns (``make check-clocks``, final layout of release 1.5)
    :header-rows: 1
 
    * - Registers
@@ -299,42 +300,44 @@ tree.
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
    * - All on ``clk`` (the spares sit behind shut gates)
-     - 2.443 to 2.726, mean 2.556
-     - 1.576 to 1.797, mean 1.662
-     - 1.080 to 1.272, mean 1.154
+     - 2.361 to 2.601, mean 2.467
+     - 1.537 to 1.703, mean 1.608
+     - 1.067 to 1.194, mean 1.119
    * - All on ``aclk``
-     - 2.568 to 2.632, mean 2.605
-     - 1.677 to 1.711, mean 1.691
-     - 1.182 to 1.210, mean 1.189
+     - 2.483 to 2.527, mean 2.496
+     - 1.614 to 1.645, mean 1.623
+     - 1.130 to 1.154, mean 1.138
    * - ``rx_*`` ports
-     - 2.487 to 2.596
-     - 1.593 to 1.669
-     - 1.093 to 1.158
+     - 2.370 to 2.477
+     - 1.562 to 1.631
+     - 1.104 to 1.154
    * - ``trig_*`` ports
-     - 2.483 to 2.506
-     - 1.612 to 1.623
-     - 1.116 to 1.121
+     - 2.406 to 2.436
+     - 1.575 to 1.596
+     - 1.104 to 1.115
    * - ``afc_*`` ports
-     - 2.493 to 2.579
-     - 1.612 to 1.668
-     - 1.116 to 1.152
+     - 2.401 to 2.445
+     - 1.585 to 1.608
+     - 1.120 to 1.127
    * - ``m_axis_*`` ports
-     - 2.568 to 2.632
-     - 1.680 to 1.711
-     - 1.183 to 1.210
+     - 2.496 to 2.527
+     - 1.625 to 1.645
+     - 1.140 to 1.154
    * - ``s_axil_*`` ports
-     - 2.509 to 2.619
-     - 1.629 to 1.702
-     - 1.127 to 1.200
+     - 2.483 to 2.497
+     - 1.614 to 1.627
+     - 1.130 to 1.145
    * - ``scan_in``, ``scan_out`` ports
-     - 2.500 to 2.626
-     - 1.614 to 1.703
-     - 1.111 to 1.196
+     - 2.418 to 2.524
+     - 1.587 to 1.644
+     - 1.110 to 1.149
 
 Clock gates stand at the centre of the registers that they drive, and their
 branches are built before the main tree, which balances them against the free
-registers. The spread of ``clk`` arrivals is 283 ps at the slow corner, with
-27 gated branches, against 240 ps with five in release 1.2.
+registers. The spread of ``clk`` arrivals is 240 ps at the slow corner, with
+27 gated branches, and that of ``aclk`` 44 ps. The slew at register and SRAM
+clock pins is at most 90 ps at the slow corner, and no pin of either tree is
+over a slew limit.
 
 The check extracts the wires once with the nominal rules of the kit and uses no
 derates. Sign-off timing adds 5% derates and the corners' RC, so its arrivals
@@ -463,12 +466,12 @@ resets act directly on the flip-flops and are held high while shifting.
 Scan
 ----
 
-Every flip-flop of the design, 13,848 in all, is on one of 16 scan chains, each within one
+Every flip-flop of the design, 14,168 in all, is on one of 16 scan chains, each within one
 clock domain. The chains were stitched by location after global placement, so
 their order follows the layout and is given only by the netlist. No chain ends
 on the first stage of a synchronizer.
 
-.. list-table:: Chains (``make scan-sim``, final netlist of ``runs/release_1_3.rst``)
+.. list-table:: Chains (``make scan-sim``, final netlist of release 1.5)
    :header-rows: 1
 
    * - Chains
@@ -477,11 +480,11 @@ on the first stage of a synchronizer.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 894 in chains 0, 3, 7 and 11, 893 in the others
+     - 906 in chains 0, 2, 5, 7, 10 and 12, 905 in the others
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``aclk``
-     - 449
+     - 587
      - ``scan_in[15]``, ``scan_out[15]``
 
 For shifting, ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``aresetn``
@@ -492,8 +495,8 @@ design and the 120 of the spare groups. In ``func``,
 ``scan_en`` and ``test_mode`` are 0. Sign-off timed ``scan_shift`` at all three
 corners, with a setup WNS of +27.408 ns at the slow corner
 (``runs/signoff_6.rst``). The scan shift check (``make scan-sim``) shifts a
-pattern through all 16 chains of the final netlist and finds it whole at each
-``scan_out`` (``runs/signoff_6.rst``). The 240 spare flip-flops are on no
+pattern through all 16 chains of the final netlist of release 1.5 and finds it
+whole at each ``scan_out``. The 240 spare flip-flops are on no
 chain (Spare cells).
 
 A capture cycle (``scan_en`` = 0, ``test_mode`` = 1) has no mode of its own in
@@ -513,10 +516,10 @@ hold every spare logic input low. Outputs are open. From release 1.3 the two
 flip-flops are clocked through their group's clock gate, whose clock pin sits
 on the nearest leaf of the ``clk`` tree, whose test input is on ``scan_en`` and
 whose ``GATE`` is tied low, so the spares draw no clock power outside shift.
-The flip-flops are held in reset. The 1,920 cells take 32,877 um2, 1.51% of the
+The flip-flops are held in reset. The 1,920 cells take 32,877 um2, 1.48% of the
 standard-cell area, and every point of the rows lies within 165 um of a spare
-of each kind, 156.6 um at the worst (``make check-spares``,
-``runs/release_1_3.rst``). The specification, Spare cells, gives the plan. The
+of each kind, 156.6 um at the worst (``make check-spares``, release 1.5
+layout). The specification, Spare cells, gives the plan. The
 cells are named ``spare_gNNN_KIND`` and placed FIXED, the groups numbered from
 south-west to north-east, and the netlist and DEF list their places.
 
@@ -545,7 +548,7 @@ edit opens Metal1 and Via1, where the cells' pins are reached; the rest
 follows the router, which reroutes each touched net whole. The rehearsal's
 eight nets, 5 to 140 um of wire each, stayed on Metal2 to Metal4, while the
 release 1.2 change, with 43 rerouted nets, also took Metal5 and Via4. The base layers and the supply layers (TopMetal1 and above)
-stay as they are.
+stay as they are. The rehearsal was not repeated on the release 1.5 layout.
 
 
 Revisions
@@ -629,6 +632,10 @@ Registers).
        ``sagato_rcp_t1`` is placed at a target density of 0.50 instead of 0.56
    * - Cells, places, wires, every mask
      - new at both levels, from synthesis of the release 1.5 RTL
+   * - Flip-flops on the scan chains
+     - 14,168, against 13,848 (``sagato_rcp_t1``: 9,854, against 9,566)
+   * - Longest scan chain
+     - 906 flip-flops, against 894 (``sagato_rcp_t1``: 625, against 613)
    * - Registers
      - those of ``scripts/prove_release_changes.txt`` changed or added; every
        other register keeps release 1.4's next-state function (``make
@@ -717,7 +724,9 @@ figures rest on a typical-only or abstract SRAM view and are estimates:
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views`` (``runs/views_5.rst`` for release 1.3).
+``make views`` builds the views into ``build/views``. The views described
+here were built from the release 1.3 layout (``runs/views_5.rst``), and ``make
+views`` was not run on the release 1.5 layout.
 
 .. list-table::
    :header-rows: 1
@@ -811,11 +820,13 @@ sagato_rcp_t1"). It is integrated as ``sagato_rcp`` is, with the same ports,
 pin edges, pin order, supply layers, clocks, modes, port budgets and views,
 and it can sit on one chip beside ``sagato_rcp``: its GDS, LEF and Liberty
 cell and its netlist carry the name ``sagato_rcp_t1``, and every instance
-below it starts with ``u_rcp.``. Its figures below come from its record run
-(``runs/signoff_7.rst``), its own checks on the same layout, and its views,
-built by ``make views LEVEL=sagato_rcp_t1`` into
-``build/sagato_rcp_t1/views`` and checked as ``sagato_rcp``'s are (all six
-models within +0.0002 and -0.0201 ns of the flat block).
+below it starts with ``u_rcp.``. Its layout figures below come from its own
+checks on the release 1.5 layout, which was built with a placement density of
+0.50. Its power and IR drop come from its record run on the release 1.4 layout
+(``runs/signoff_7.rst``), and so do its views, built by ``make views
+LEVEL=sagato_rcp_t1`` into ``build/sagato_rcp_t1/views`` and checked as
+``sagato_rcp``'s are (all six models within +0.0002 and -0.0201 ns of the flat
+block). Neither was run on the release 1.5 layout.
 
 .. list-table:: What differs from sagato_rcp
    :header-rows: 1
@@ -861,7 +872,7 @@ and the upright sides of the ring, 5.0 um wide. TopMetal2 above the block
 belongs to the chip, which joins every TopMetal1 shape as Joining the chip
 grid says.
 
-.. list-table:: Supply pins of sagato_rcp_t1 (final DEF of ``runs/signoff_7.rst``)
+.. list-table:: Supply pins of sagato_rcp_t1 (final DEF of release 1.5)
    :header-rows: 1
 
    * - Net
@@ -903,7 +914,7 @@ record FIFO's gates stand at their registers' centroid in open rows above the
 velocity store, and the ``clk`` skew is lower than ``sagato_rcp``'s
 (``runs/clock_skew_1_3.rst``, In the derivative).
 
-.. list-table:: Insertion delay of sagato_rcp_t1 in ns (``make check-clocks LEVEL=sagato_rcp_t1``)
+.. list-table:: Insertion delay of sagato_rcp_t1 in ns (``make check-clocks LEVEL=sagato_rcp_t1``, release 1.5)
    :header-rows: 1
 
    * - Registers
@@ -911,31 +922,32 @@ velocity store, and the ``clk`` skew is lower than ``sagato_rcp``'s
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
    * - All on ``clk``
-     - 2.144 to 2.319, mean 2.227
-     - 1.394 to 1.518, mean 1.449
-     - 0.965 to 1.060, mean 1.007
+     - 2.001 to 2.206, mean 2.079
+     - 1.291 to 1.450, mean 1.355
+     - 0.890 to 1.018, mean 0.941
    * - All on ``aclk``
-     - 2.253 to 2.285, mean 2.269
-     - 1.474 to 1.506, mean 1.491
-     - 1.035 to 1.075, mean 1.057
+     - 2.077 to 2.130, mean 2.097
+     - 1.352 to 1.387, mean 1.366
+     - 0.945 to 0.972, mean 0.956
 
 Scan has 16 chains as in ``sagato_rcp``, each within one clock domain: 15 on
-``clk`` of 612 or 613 flip-flops (``scan_in[14:0]``, ``scan_out[14:0]``) and
-one on ``aclk`` of 385 (``scan_in[15]``, ``scan_out[15]``), 9,566 flip-flops
-in all. A full load takes 613 shifts. ``make scan-sim LEVEL=sagato_rcp_t1``
+``clk`` of 624 or 625 flip-flops (``scan_in[14:0]``, ``scan_out[14:0]``) and
+one on ``aclk`` of 491 (``scan_in[15]``, ``scan_out[15]``), 9,854 flip-flops
+in all. A full load takes 625 shifts. ``make scan-sim LEVEL=sagato_rcp_t1``
 flushes all 16 on the final netlist.
 
 Spare cells
 ~~~~~~~~~~~
 
 The derivative carries 93 groups of the same mix, 1,488 cells of 25,480 um2,
-1.77% of its standard-cell area: the lattice keeps the pitch of 150 um, so
+1.74% of its standard-cell area: the lattice keeps the pitch of 150 um, so
 that every point of the rows lies within 165 um of a spare of each kind
-(151.0 um at the worst, ``make check-spares LEVEL=sagato_rcp_t1``), and on
+(151.0 um at the worst, ``make check-spares LEVEL=sagato_rcp_t1``, release
+1.5), and on
 the smaller core this takes a larger share of the cells than 1.5%. The flip-flops sit behind
 their group's gate as in ``sagato_rcp``.
 
-A rehearsal on the derivative's layout copied ``u_rcp.u_skid.queue[2][16]``
+A rehearsal on the derivative's release 1.4 layout copied ``u_rcp.u_skid.queue[2][16]``
 into ``spare_g044_flop0``, moved one of its two loads to the copy and opened
 the group's gate through ``spare_g044_inv0`` (``make rehearsal
 LEVEL=sagato_rcp_t1``, ``eco/sagato_rcp_t1_rehearsal.eco``,
@@ -943,7 +955,7 @@ LEVEL=sagato_rcp_t1``, ``eco/sagato_rcp_t1_rehearsal.eco``,
 Metal2 and Metal3. The edit changed five masks: Metal1 to Metal3 and Via1 and
 Via2. The ECO stage's own timing after the edit read the layout's slack
 (setup +0.322 ns, hold +0.087 ns), and sign-off's frozen items, equivalence
-and timing passed.
+and timing passed. It was not repeated on the release 1.5 layout.
 
 Known limits
 ------------
