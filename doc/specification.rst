@@ -874,9 +874,9 @@ Physical plan
 Size
 ~~~~
 
-At ``TRIPS`` = 2 the block synthesizes to about 129,000 cells with 13,800
-registers and holds nine SRAMs (128,735 and 13,843 with the commit register
-and block set, against 126,140 and 13,600 at the freeze). That is 20% above the first estimate of
+At ``TRIPS`` = 2 the block synthesizes to 127,906 cells with 14,168
+registers in release 1.5 and holds nine SRAMs. The area below was planned on
+126,140 cells and 13,600 registers at the freeze. That is 20% above the first estimate of
 105,000, because the moment estimator's two pipelined CORDICs and the fitter's
 captured burst with its mixers are larger than estimated. ``TRIPS`` = 3 does
 not fit the 7 mm2 ceiling, and ``TRIPS`` = 2 is nearer the estimate than
@@ -928,7 +928,9 @@ mm2 of the row grid. At 66% utilization the core is (2.097 + 1.259) / 0.66 =
 (1.5 H - 80) (H - 80) = 5.085 mm2, so H = 1908 um. Rounded to 10 um the die
 is 2860 x 1910 um (5.463 mm2), and its core on the site and row grid is
 2779.7 x 1825.7 um (5.075 mm2). The macro rows, 2433.4 um long, start at x =
-380 um and end inside the core.
+380 um and end inside the core. The frozen outline holds the cells added
+since, the spare cells among them, so the routed utilization now lies above
+66%.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -940,10 +942,8 @@ is 2860 x 1910 um (5.463 mm2), and its core on the site and row grid is
    * - Core
      - (40.32, 41.58) to (2820.00, 1867.32) um, 5.075 mm2
    * - Routed utilization
-     - 65.9% (cells 2.090 mm2, SRAMs 1.256 mm2), ``runs/outline_66.rst``;
-       66.4% (3.372 mm2 in all) with the commit register and block set,
-       ``runs/signoff_3.rst``;
-       67.3% (3.415 mm2) with the spare cells, ``runs/signoff_4.rst``
+     - 68.9% in release 1.5 (cells and spares 2.251 mm2, SRAMs 1.243 mm2,
+       ``scripts/check_floorplan.py --routed``)
 
 Floorplan
 ~~~~~~~~~
@@ -1082,7 +1082,7 @@ out of reach, and groups that the others make redundant are taken out again.
 Of 25 phases of the lattice, the flow keeps the one that needs the fewest
 groups.
 
-.. list-table:: Spare cells of the layout
+.. list-table:: Spare cells of the release 1.5 layout (``make check-spares``)
    :header-rows: 1
 
    * - Figure
@@ -1092,7 +1092,7 @@ groups.
    * - Cells
      - 1,920, of which 480 ties
    * - Area
-     - 32,877 um2, 1.54% of the standard cells (2.139 mm2)
+     - 32,877 um2, 1.48% of the standard cells (2.218 mm2)
    * - Largest distance from the rows
      - 150.1 um (``sg13g2_sdfrbpq_1``) to 156.6 um (``sg13g2_slgcp_1``)
 
@@ -1181,11 +1181,11 @@ budgets are those of ``sagato_rcp``.
 Size
 ~~~~
 
-Synthesis of the release 1.3 RTL at ``TRIPS`` = 1 gives 80,434 cells, 9,566
+Synthesis of the release 1.5 RTL at ``TRIPS`` = 1 gives 81,134 cells, 9,854
 of them registers, and six SRAMs, against 79,658 at the first synthesis at one
-trip (``runs/synthesis_trips.rst``) and 126,423 for ``sagato_rcp``. The 776
+trip (``runs/synthesis_trips.rst``) and 127,906 for ``sagato_rcp``. The 1,476
 cells more than at the first synthesis come from the RTL changes of releases
-1.1 to 1.3 and the synthesis settings since, and were not broken down
+1.1 to 1.5 and the synthesis settings since, and were not broken down
 further. The derivative's planned size is therefore about
 80,000 cells, not the 63,000 that a 40% cut of 105,000 would give: the burst
 fitter and the skid buffer, which hold most of the flip-flops outside the
@@ -1216,7 +1216,8 @@ mm2).
    * - Core
      - (40.32, 41.58) to (2340.00, 1538.46) um, 3.442 mm2
    * - Routed utilization
-     - 66% within 1%, held by ``make check-utilization LEVEL=sagato_rcp_t1``
+     - 66% within 1%, held by ``make check-utilization LEVEL=sagato_rcp_t1``;
+       66.3% in release 1.5 (cells and spares 1.489 mm2, SRAMs 0.793 mm2)
 
 Floorplan
 ~~~~~~~~~
