@@ -1,5 +1,5 @@
-"""Fails a routed layout on router DRC markers, antenna faults, negative slack or gcells over the derated
-capacity that signoff/pending does not list, reading the router's own log lines."""
+"""Fails a routed layout on router DRC markers, antenna faults or negative slack that signoff/pending does not list,
+and on more gcells over the derated capacity than its global_route row gives, reading the router's own log lines."""
 import argparse
 import re
 import sys
@@ -9,16 +9,18 @@ from pathlib import Path
 DRC = re.compile(r"Number of violations = (\d+)\.")
 ANTENNA = re.compile(r"Found (\d+) (net|pin) violations\.")
 OVERFLOW = re.compile(r"^gcells over capacity(?: after repair)?: (\d+)$", re.M)
+LISTED_OVERFLOW = re.compile(r"^(\d+) gcell(?: edge)?s\b")
 SLACK = re.compile(r"^(\w+): setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)$")
 
 
-def pending_keys(path):
-    keys = set()
+def pending_rows(path):
+    rows = {}
     if path.exists():
         for line in path.read_text().splitlines():
             if line.strip() and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
+                key, _, text = line.strip().partition(" ")
+                rows[key] = text.strip()
+    return rows
 
 
 def check(route_log, eco_log, finish_log, pending, design):
@@ -30,11 +32,21 @@ def check(route_log, eco_log, finish_log, pending, design):
         elif int(counts[-1]) and f"{design}:routing" not in pending:
             faults.append(f"{counts[-1]} router DRC violations at the end of {log.name}")
 
+    # the listed figure bounds both counts; a row without a readable figure fails whatever the counts
     edges = OVERFLOW.findall(route_log.read_text())
+    listed = pending.get(f"{design}/global_route")
+    allowed = 0
+    if listed is not None:
+        figure = LISTED_OVERFLOW.match(listed)
+        if figure:
+            allowed = int(figure.group(1))
+        else:
+            faults.append(f"the {design}/global_route row of the pending list gives no count of gcells: {listed[:60]}")
     if len(edges) != 2:
         faults.append(f"no count of gcells over capacity, after the global route and after repair, in {route_log}")
-    elif any(int(count) for count in edges) and f"{design}/global_route" not in pending:
-        faults.append(f"gcells over the derated capacity: {edges[0]} after the global route, {edges[1]} after repair")
+    elif max(int(count) for count in edges) > allowed:
+        faults.append(f"gcells over the derated capacity: {edges[0]} after the global route, {edges[1]} after repair, "
+                      f"{allowed} listed")
 
     finish_text = finish_log.read_text()
     antenna = ANTENNA.findall(finish_text)
@@ -63,27 +75,34 @@ def selftest():
     good_finish = ("Found 0 net violations.\nFound 0 pin violations.\n"
                    "slow: setup WNS 0.404 TNS 0.000, hold WNS 0.234 TNS 0.000\n"
                    "fast: setup WNS 2.841 TNS 0.000, hold WNS 0.098 TNS 0.000\n")
+    congested_route = good_route.replace("capacity: 0", "capacity: 7").replace("after repair: 0", "after repair: 7")
+    listed = {"sagato_rcp/global_route": "7 gcell edges over the derated capacity by 1 or 2 tracks each"}
     cases = [
-        ("clean", good_route, good_eco, good_finish, 0),
-        ("drc", good_route + "Number of violations = 5.\n", good_eco, good_finish, 1),
-        ("eco drc", good_route, good_eco + "Number of violations = 2.\n", good_finish, 1),
-        ("hold", good_route, good_eco, good_finish.replace("hold WNS 0.098", "hold WNS -0.012"), 1),
-        ("missing corner", good_route, good_eco, good_finish.splitlines()[2] + "\n", 1),
-        ("no count", "", good_eco, good_finish, 1),
-        ("overflow", good_route.replace("after repair: 0", "after repair: 2"), good_eco, good_finish, 1),
-        ("no overflow count", good_route.replace("gcells over capacity: 0\n", ""), good_eco, good_finish, 1),
-        ("no eco count", good_route, "", good_finish, 1),
+        ("clean", good_route, good_eco, good_finish, {}, 0),
+        ("drc", good_route + "Number of violations = 5.\n", good_eco, good_finish, {}, 1),
+        ("eco drc", good_route, good_eco + "Number of violations = 2.\n", good_finish, {}, 1),
+        ("hold", good_route, good_eco, good_finish.replace("hold WNS 0.098", "hold WNS -0.012"), {}, 1),
+        ("missing corner", good_route, good_eco, good_finish.splitlines()[2] + "\n", {}, 1),
+        ("no count", "", good_eco, good_finish, {}, 1),
+        ("overflow", good_route.replace("after repair: 0", "after repair: 2"), good_eco, good_finish, {}, 1),
+        ("overflow as listed", congested_route, good_eco, good_finish, listed, 0),
+        ("overflow over the listed 7", congested_route.replace("after repair: 7", "after repair: 8"), good_eco,
+         good_finish, listed, 1),
+        ("overflow listed without a figure", good_route, good_eco, good_finish,
+         {"sagato_rcp/global_route": "gcell edges over the derated capacity"}, 1),
+        ("no overflow count", good_route.replace("gcells over capacity: 0\n", ""), good_eco, good_finish, {}, 1),
+        ("no eco count", good_route, "", good_finish, {}, 1),
     ]
     ok = True
     with tempfile.TemporaryDirectory() as folder:
-        for name, route, eco, finish, expected in cases:
+        for name, route, eco, finish, pending, expected in cases:
             route_log = Path(folder, "route.log")
             eco_log = Path(folder, "eco.log")
             finish_log = Path(folder, "finish.log")
             route_log.write_text(route)
             eco_log.write_text(eco)
             finish_log.write_text(finish)
-            faults = check(route_log, eco_log, finish_log, set(), "sagato_rcp")
+            faults = check(route_log, eco_log, finish_log, pending, "sagato_rcp")
             caught = len(faults)
             if bool(caught) != bool(expected):
                 ok = False
@@ -107,7 +126,7 @@ def main():
         if not (logs / name).exists():
             print(f"route check: FAIL, {logs / name} is missing")
             return 1
-    faults = check(logs / args.route, logs / args.eco, logs / "finish.log", pending_keys(Path(args.pending)), args.design)
+    faults = check(logs / args.route, logs / args.eco, logs / "finish.log", pending_rows(Path(args.pending)), args.design)
     for fault in faults:
         print(f"route check: {fault}")
     print(f"route check: {'FAIL' if faults else 'PASS'}")
