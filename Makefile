@@ -338,6 +338,13 @@ test-model:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# constraints and taps of the placed layout in every mode and corner, before the clock tree
+EARLY_CORES := 2
+
+.PHONY: early
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(EARLY_CORES) --early $(FLOW_DIR)/4_place.def --out $(BUILD)/signoff/early
+
 # what every landing runs
 # router DRC, antennas and slack of the routed layout, against signoff/pending
 check-route: $(FLOW_DIR)/final.def
@@ -365,9 +372,11 @@ ci-function:
 ci-derivative:
 	$(MAKE) LEVEL=sagato_rcp_t1 function
 
+# The early sign-off starts beside the clock tree, and each check of the routed layout as soon as what it reads is
+# written.
 ci-layout:
-	$(MAKE) synth gds
-	$(MAKE) --output-sync=target -j5 $(CI_LAYOUT)
+	$(MAKE) synth place
+	$(MAKE) --output-sync=target -j5 early $(CI_LAYOUT)
 
 # Sign-off checks of the routed layout that CI can afford. drc, lvs, routing, rtl, gatesim, power and ir run in
 # the whole run only; in CI the router's DRC count and check-unrouted stand in for routing.
