@@ -351,19 +351,31 @@ check-route: $(FLOW_DIR)/final.def
 	python3 tools/check_route_logs.py --selftest
 	python3 tools/check_route_logs.py --logs $(FLOW_DIR)/logs --design $(DESIGN)
 
-# the function group runs beside synthesis and layout, and the checks of the routed layout run side by side
-CI_FUNCTION := test-model function four-state-selftest mutant-tests prove-release prove-release-selftest \
-	power-breakdown-selftest reset-tear reset-tear-selftest
+# what one level alone has: sagato_rcp's proof against release 1.4, the derivative's routed utilization
+LEVEL_FUNCTION_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-selftest)
+LEVEL_LAYOUT_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),,check-utilization)
+LEVEL_CHECKS := $(LEVEL_FUNCTION_CHECKS) $(LEVEL_LAYOUT_CHECKS)
+
+# each level's function group runs beside its synthesis and layout, and the checks of the routed layout run side
+# by side
+CI_FUNCTION := test-model function four-state-selftest mutant-tests $(LEVEL_FUNCTION_CHECKS) power-breakdown-selftest \
+	reset-tear reset-tear-selftest
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
 	check-pins check-pins-selftest check-spares check-spares-selftest \
 	layout-signoff equiv equiv-selftest \
 	scan-sim scan-sim-selftest four-state check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
-	check-lane-paths-selftest
+	check-lane-paths-selftest $(LEVEL_LAYOUT_CHECKS)
 
-.PHONY: ci-function ci-layout ci-derivative
+# Four tracks share the 15 cores: both function groups on FUNCTION_CORES each, and both layouts, each built on
+# CI_THREADS threads. The early sign-off starts beside the clock tree, and the checks of the routed layout run
+# CI_CHECK_JOBS at a time, each as soon as what it reads is written.
+CI_THREADS := 4
+CI_CHECK_JOBS := 5
+
+.PHONY: ci-function ci-layout ci-derivative ci-derivative-layout
 
 ci:
-	$(MAKE) --output-sync=target -j3 ci-function ci-layout ci-derivative
+	$(MAKE) --output-sync=target -j4 ci-function ci-layout ci-derivative ci-derivative-layout
 
 ci-function:
 	$(MAKE) $(CI_FUNCTION)
@@ -372,11 +384,12 @@ ci-function:
 ci-derivative:
 	$(MAKE) LEVEL=sagato_rcp_t1 function
 
-# The early sign-off starts beside the clock tree, and each check of the routed layout as soon as what it reads is
-# written.
+ci-derivative-layout:
+	$(MAKE) LEVEL=sagato_rcp_t1 ci-layout
+
 ci-layout:
-	$(MAKE) synth place
-	$(MAKE) --output-sync=target -j5 early $(CI_LAYOUT)
+	$(MAKE) THREADS=$(CI_THREADS) synth place
+	$(MAKE) --output-sync=target -j$(CI_CHECK_JOBS) THREADS=$(CI_THREADS) early $(CI_LAYOUT)
 
 # Sign-off checks of the routed layout that CI can afford. drc, lvs, routing, rtl, gatesim, power and ir run in
 # the whole run only; in CI the router's DRC count and check-unrouted stand in for routing.
@@ -387,8 +400,6 @@ layout-signoff: $(FLOW_DIR)/$(DESIGN).gds
 
 # The whole sign-off and every check of the project's own, from synthesis to GDS; fails when any of them fails.
 # SIGNOFF_FLAGS takes --record or --release.
-# what one level alone has: sagato_rcp's proof against release 1.4, the derivative's routed utilization
-LEVEL_CHECKS := $(if $(filter sagato_rcp,$(LEVEL)),prove-release prove-release-selftest,check-utilization)
 OWN_CHECKS := check-floorplan check-floorplan-selftest check-route check-pins check-pins-selftest check-spares \
 	check-spares-selftest equiv equiv-selftest scan-sim scan-sim-selftest \
 	four-state four-state-selftest check-topmetal2 check-clocks check-clocks-selftest check-lane-paths \
