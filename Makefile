@@ -358,7 +358,7 @@ LEVEL_CHECKS := $(LEVEL_FUNCTION_CHECKS) $(LEVEL_LAYOUT_CHECKS)
 
 # each level's function group runs beside its synthesis and layout, and the checks of the routed layout run side
 # by side
-CI_FUNCTION := test-model function four-state-selftest mutant-tests $(LEVEL_FUNCTION_CHECKS) power-breakdown-selftest \
+CI_FUNCTION := test-model function four-state-selftest $(LEVEL_FUNCTION_CHECKS) power-breakdown-selftest \
 	reset-tear reset-tear-selftest
 CI_LAYOUT := check-floorplan check-floorplan-selftest check-route check-unrouted check-unrouted-selftest \
 	check-pins check-pins-selftest check-spares check-spares-selftest \
@@ -380,9 +380,11 @@ ci:
 ci-function:
 	$(MAKE) $(CI_FUNCTION)
 
-# the derivative's bench, coverage and mutants; the model's tests and the unit tests serve both levels
+# The derivative's bench, coverage and mutants, then the mutant unit tests, which serve both levels. They take 8 to
+# 14 minutes, so they run here, in the shorter function track. The model's tests serve both levels too.
 ci-derivative:
-	$(MAKE) LEVEL=sagato_rcp_t1 function
+	$(MAKE) LEVEL=sagato_rcp_t1 function reset-tear
+	$(MAKE) mutant-tests
 
 ci-derivative-layout:
 	$(MAKE) LEVEL=sagato_rcp_t1 ci-layout
