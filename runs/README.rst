@@ -432,3 +432,12 @@ Each run has its record beside this file.
      - 0
      - 0
      - 1.464
+   * - `ci_levels <ci_levels.rst>`_
+     - 7120ca2
+     - CI pieces of both levels timed alone; sagato_rcp_t1 fails the route check and one capacitance item, sagato_rcp passes
+     - +0.450 (sagato_rcp_t1, flow)
+     - 0
+     - +0.106 (sagato_rcp_t1, flow, fast)
+     - 142 (sagato_rcp_t1), 0 (sagato_rcp)
+     - 0 (router)
+     - 1.502 (sagato_rcp_t1)
