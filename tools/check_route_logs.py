@@ -9,7 +9,7 @@ from pathlib import Path
 DRC = re.compile(r"Number of violations = (\d+)\.")
 ANTENNA = re.compile(r"Found (\d+) (net|pin) violations\.")
 OVERFLOW = re.compile(r"^gcells over capacity(?: after repair)?: (\d+)$", re.M)
-LISTED_OVERFLOW = re.compile(r"^(\d+) gcell(?: edge)?s\b")
+LISTED_OVERFLOW = re.compile(r"^(\d+) gcells?(?: edges?)?\b")
 SLACK = re.compile(r"^(\w+): setup WNS (-?[\d.]+) TNS (-?[\d.]+), hold WNS (-?[\d.]+) TNS (-?[\d.]+)$")
 
 
@@ -88,6 +88,10 @@ def selftest():
         ("overflow as listed", congested_route, good_eco, good_finish, listed, 0),
         ("overflow over the listed 7", congested_route.replace("after repair: 7", "after repair: 8"), good_eco,
          good_finish, listed, 1),
+        ("one edge listed", good_route.replace("capacity: 0", "capacity: 1"), good_eco, good_finish,
+         {"sagato_rcp/global_route": "1 gcell edge over the derated capacity by one track"}, 0),
+        ("two edges over one listed", good_route.replace("capacity: 0", "capacity: 2"), good_eco, good_finish,
+         {"sagato_rcp/global_route": "1 gcell edge over the derated capacity by one track"}, 1),
         ("overflow listed without a figure", good_route, good_eco, good_finish,
          {"sagato_rcp/global_route": "gcell edges over the derated capacity"}, 1),
         ("no overflow count", good_route.replace("gcells over capacity: 0\n", ""), good_eco, good_finish, {}, 1),
