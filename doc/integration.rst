@@ -10,10 +10,11 @@ interface description and the specification.
 
 Layout figures come from the project's own checks on the release 1.5
 layout, which was built again from synthesis on the outline, pins and supply
-grid of release 1.1. Sign-off figures and the hand-off views were not made
-again on that layout, so they name the release 1.3 layout and its runs
-(``runs/signoff_6.rst``, ``runs/views_5.rst``). Each figure names the check
-or run that made it and is given once in this document.
+grid of release 1.1, and sign-off figures from its release run
+(``runs/release_1_5.rst``). The hand-off views were not made again on that
+layout, so their figures name the release 1.3 layout and its run
+(``runs/views_5.rst``). Each figure names the check or run that made it and is
+given once in this document.
 
 
 Placement
@@ -248,28 +249,28 @@ whole 3%, so no smaller share was set for it. It measured the block with every
 TopMetal1 pin shape held at the ideal supply over its full length, at the
 typical corner, with the power of the workload run.
 
-.. list-table:: Static IR drop (``runs/signoff_6.rst``, release 1.3 layout)
+.. list-table:: Static IR drop (``runs/release_1_5.rst``)
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - Power, workload run, typical corner, 1.2 V
-     - 70.0 mW, of which the SRAMs 9.3 mW, the clock network 15.1 mW and
+     - 72.3 mW, of which the SRAMs 9.3 mW, the clock network 16.1 mW and
        leakage 0.03 mW
      -
    * - Drop in the block, ideal supplies at its 39 TopMetal1 shapes
-     - 0.076% (0.91 mV)
-     - 0.076% (0.92 mV)
+     - 0.125% (1.50 mV)
+     - 0.091% (1.09 mV)
    * - Left for the chip, from its supply to the block pins
-     - 2.92%
-     - 2.92%
+     - 2.87%
+     - 2.91%
 
 The ideal supply along each strap is the main assumption of the block. At the
-power above, VDD carries about 58 mA (70.0 mW at 1.2 V), or about 1.6 mA for
+power above, VDD carries about 60 mA (72.3 mW at 1.2 V), or about 1.6 mA for
 each of its 37 straps. A strap is 1858.7 um long and has 17.7 ohm at 0.021 ohm
 per square. Fed at its two ends only, with its current spread evenly, a strap
-would drop ``I * R / 8``, about 3.5 mV (0.29%), at its middle. TopMetal2
+would drop ``I * R / 8``, about 3.6 mV (0.30%), at its middle. TopMetal2
 crossings every p um reduce this by the square of p over the strap length, to
 about 0.05 mV at p = 200 um. These are averages, and the drop near a busy
 region is higher.
@@ -353,8 +354,8 @@ path. It holds the clock-to-output or setup time of the chip register, its
 wire, and any clock skew between its register and the block port registers. The
 block share is the period less the budget and the setup uncertainty, and it
 already covers the spread of the block port registers about their mean, which
-at the slow corner is 65 ps on ``clk`` and 29 ps on ``aclk``
-(``runs/signoff_6.rst``).
+at the slow corner is 86 ps on ``clk`` and 36 ps on ``aclk``
+(``runs/release_1_5.rst``).
 
 .. list-table:: Budgets of the constraints, ``func`` mode
    :header-rows: 1
@@ -493,8 +494,8 @@ takes as many shifts as the longest chain has flip-flops. ``scan_en`` selects
 the scan input of every flip-flop and opens every clock gate, the 27 of the
 design and the 120 of the spare groups. In ``func``,
 ``scan_en`` and ``test_mode`` are 0. Sign-off timed ``scan_shift`` at all three
-corners, with a setup WNS of +27.408 ns at the slow corner
-(``runs/signoff_6.rst``). The scan shift check (``make scan-sim``) shifts a
+corners, with a setup WNS of +28.247 ns at the slow corner
+(``runs/release_1_5.rst``). The scan shift check (``make scan-sim``) shifts a
 pattern through all 16 chains of the final netlist of release 1.5 and finds it
 whole at each ``scan_out``. The 240 spare flip-flops are on no
 chain (Spare cells).
@@ -664,9 +665,10 @@ The GDS holds no metal fill, and the rows are filled with filler cells of the
 kit only. Sign-off DRC ran the main deck of the kit (590 rules) without the
 density rules and without the extra rules of the kit, which the sign-off
 configuration leaves out as a release of over 10,000 cells does
-(``runs/signoff_6.rst``). Runs of the whole deck with its extra rules, 862
+(``runs/release_1_5.rst``). Runs of the whole deck with its extra rules, 862
 rules in all, on the release 1.1, 1.2 and 1.3 layouts are recorded in
-``runs/full_deck_2.rst``, ``runs/full_deck_3.rst`` and ``runs/full_deck_4.rst``.
+``runs/full_deck_2.rst``, ``runs/full_deck_3.rst`` and ``runs/full_deck_4.rst``;
+none ran on the release 1.5 layout.
 Density was not checked in either, so density over the block is left to chip fill
 on every layer. The density rules of the kit are global for every metal, and
 also apply to each 800 x 800 um window for Activ and Metal1 to Metal5, of which
@@ -676,9 +678,9 @@ on TopMetal1, over the block or elsewhere on the die, must make up the
 difference.
 
 Fill inside the outline adds capacitance that the block extraction did not see.
-The smallest slacks of the block are +0.366 ns for setup at the slow corner in
-``func`` and +0.051 ns for hold at the fast corner in both modes
-(``runs/signoff_6.rst``), and the filled layout must be extracted and timed
+The smallest slacks of the block are +0.378 ns for setup at the slow corner in
+``func`` and +0.060 ns for hold at the fast corner in both modes
+(``runs/release_1_5.rst``), and the filled layout must be extracted and timed
 against them.
 
 
@@ -987,7 +989,7 @@ Known limits
        not analysed.
    * - Power
      - Activity comes from a simulation without cell delays, so glitch power is
-       left out. The 70.0 mW of release 1.3 is the bench's workload at the
+       left out. The 72.3 mW of release 1.5 is the bench's workload at the
        typical corner; a chip's traffic with longer idle stretches or more
        records gates differently.
    * - Clock gates

@@ -368,17 +368,19 @@ from 0x100 on are status of the ``clk`` domain, reset by ``rst_n``. Reserved
 bits read as zero. Values out of a field's range are stored as written and
 are not clamped. A counter read returns the value at the ``aclk`` edge of the
 read handshake. Each status register takes an event on a ``clk`` edge counted
-from the edge that ends the event's cycle: ``DROPPED_RECORDS`` on that edge, a
-``STATUS`` bit, ``DROPPED_WORDS``, ``REJECTED_TRIGGERS`` and ``RADIALS`` on the
-next, and ``SKID_HIGH_WATER`` and ``RELEASE_LATENCY`` on the one after. The
-events are the input cycle of a dropped word or a rejected trigger, the release
-of the trigger for bits 0 and 1, ``RELEASE_LATENCY`` and ``RADIALS`` (the
-release of a block's final pulse), the cycle of each occupancy for
-``SKID_HIGH_WATER``, and the cycle in which a record finds the FIFO full. For
-bit 2 it is the third lane advance after the release of the trigger that ends
-the short pulse, so that bit needs three words after the trigger. After ``aresetn`` rises, ``s_axil_arready`` and the write path
-wake on the first edge after the synchronizer releases, so the first transfer
-is taken at the fourth ``aclk`` edge.
+from the edge that ends the event's cycle: ``DROPPED_RECORDS`` on that edge,
+``STATUS`` bits 0 to 5, ``DROPPED_WORDS``, ``REJECTED_TRIGGERS`` and
+``RADIALS`` on the next, and ``SKID_HIGH_WATER`` and ``RELEASE_LATENCY`` on the
+one after (bit 6 is set on the copy edge itself, below). The events are the
+input cycle of a dropped word or a rejected trigger, the release of a trigger
+for bits 0 and 1 and ``RELEASE_LATENCY``, the release of a block's final pulse
+for ``RADIALS``, the cycle of each occupancy for ``SKID_HIGH_WATER``, and the
+cycle in which a record finds the FIFO full for ``DROPPED_RECORDS`` and bit 5.
+For bit 2 it is the third lane advance after the release of the trigger that
+ends the short pulse, so that bit needs three words after the trigger. After
+``aresetn`` rises, ``s_axil_arready`` and the write path wake on the first
+edge after the synchronizer releases, so the first transfer is taken at the
+fourth ``aclk`` edge.
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -452,7 +454,8 @@ Requests that meet
      - A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are
        both high. Either may come first. ``s_axil_awready`` and
        ``s_axil_wready`` rise together, for one cycle, on the first ``aclk``
-       edge at which both valids are high and ``s_axil_bvalid`` is low. The write is taken on the next edge, where
+       edge at which both valids are high and ``s_axil_bvalid`` is low. The
+       write is taken on the next edge, where
        ``s_axil_bvalid`` rises, and ``s_axil_bvalid`` holds until
        ``s_axil_bready``. No new write is taken while ``s_axil_bvalid`` is
        high.
