@@ -441,3 +441,12 @@ Each run has its record beside this file.
      - 142 (sagato_rcp_t1), 0 (sagato_rcp)
      - 0 (router)
      - 1.502 (sagato_rcp_t1)
+   * - `release_1_5 <release_1_5.rst>`_
+     - 2ee7edd
+     - make signoff --release from clean clones, sagato_rcp SIGNOFF PASS, 72.3 mW; sagato_rcp_t1 SIGNOFF PASS, 54.3 mW
+     - +0.378, +0.440 (sign-off)
+     - 0
+     - +0.060, +0.069 (sign-off, fast)
+     - 1 then 0, 4 then 0
+     - 0
+     - 2.251, 1.489
