@@ -862,8 +862,8 @@ block). Neither was run on the release 1.5 layout.
      - 0.16 um over a whole number of 0.48 um in x, 0.26 um of 0.42 um in y
      - 0.16 um in x, 0.38 um in y
    * - Power, workload run, typical corner
-     - 70.0 mW
-     - 51.9 mW, of which the SRAMs 9.3 mW and the clock network 11.4 mW
+     - 72.3 mW
+     - 54.3 mW, of which the SRAMs 9.3 mW and the clock network 12.6 mW
 
 Supplies
 ~~~~~~~~
@@ -904,9 +904,9 @@ grid says.
      - 32.08 to 1547.96
 
 Static IR drop at the typical corner, with the workload's power and ideal
-supplies at the 32 VDD and 33 VSS shapes, is 0.089% (1.07 mV) on VDD and
-0.076% (0.92 mV) on VSS, which leaves 2.91% and 2.92% of the 3% for the chip
-up to the block pins.
+supplies at the 32 VDD and 33 VSS shapes, is 0.077% (0.92 mV) on VDD and
+0.073% (0.87 mV) on VSS, which leaves 2.92% and 2.93% of the 3% for the chip
+up to the block pins (``runs/release_1_5.rst``).
 
 Clocks and scan
 ~~~~~~~~~~~~~~~
