@@ -450,3 +450,12 @@ Each run has its record beside this file.
      - 1 then 0, 4 then 0
      - 0
      - 2.251, 1.489
+   * - `ci_levels <ci_levels.rst>`_
+     - 272114c
+     - .ci/run on a clean clone, four tracks, both levels through detailed routing with early sign-off, PASS in 1,382 s
+     - +0.378, +0.440 (sign-off)
+     - 0
+     - +0.060, +0.069 (sign-off, fast)
+     - 1 then 0, 4 then 0
+     - 0 (router)
+     - 2.251, 1.489

@@ -198,12 +198,18 @@ proof answers on its first try. A try without an answer adds up to 8
 minutes to its track, and 16 such tries end the check after 128 minutes, so
 a run stays under the limit of 180 minutes.
 
-Not run
--------
+The clean clone
+---------------
 
-The whole ``make ci`` and ``.ci/run`` on a clean clone were not run with
-four tracks, so the estimate above rests on the pieces alone, most of them
-timed beside another run. The mutant tests and the proof against release 1.2
-fail at 7120ca2, so their passing times come from release 1.4 (the mutant
-tests here, the proofs in ``release_1_4.rst``). The derivative was not built
-at 7120ca2 on eight threads.
+``.ci/run`` on a clean clone of 272114c (release 1.5 with its record), with an
+empty ``HOME`` and nothing else on the machine, passed in 1,382 s (23 min 2 s),
+under the estimate above. Both early runs ended in ``SIGNOFF PARTIAL`` with
+their four checks passing, both route checks passed against the listed
+counts, both equivalence proofs passed on their first try, the reset tear run
+passed at both levels, and the derivative's routed utilization was 66.3%.
+
+At 7120ca2 the pieces above also showed what release 1.5 then mended: the
+derivative's overflow, which a placement density of 0.50 cleared, the mutant
+patch that no longer applied and the proof against release 1.2. The
+derivative's capacitance miss of 301.6 fF was on the layout at density 0.56;
+the release 1.5 layout passes electrical.
