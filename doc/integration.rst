@@ -11,9 +11,8 @@ interface description and the specification.
 Layout figures come from the project's own checks on the release 1.5
 layout, which was built again from synthesis on the outline, pins and supply
 grid of release 1.1, and sign-off figures from its release run
-(``runs/release_1_5.rst``). The hand-off views were not made again on that
-layout, so their figures name the release 1.3 layout and its run
-(``runs/views_5.rst``). Each figure names the check or run that made it and is
+(``runs/release_1_5.rst``), and the hand-off views from that layout
+(``runs/views_7.rst``). Each figure names the check or run that made it and is
 given once in this document.
 
 
@@ -102,8 +101,9 @@ The signal pins are fixed. The floorplan places each of them from
 ``flow/pins.tsv``, which holds the pins of release 1.0 (commit 926f6a3), so a
 change of the netlist or an ECO leaves every pin where it is. The final DEF of
 release 1.5 equals that file, shape for shape (``make check-pins``), and so do
-the abstract LEFs written from the layouts of releases 1.0, 1.1 and 1.3
-(``make views``, ``runs/views_2.rst``, ``runs/views_5.rst``).
+the abstract LEFs written from the layouts of releases 1.0, 1.1, 1.3 and 1.5
+(``make views``, ``runs/views_2.rst``, ``runs/views_5.rst``,
+``runs/views_7.rst``).
 
 Each signal pin is a rectangle on the outline, 0.72 um deep. South pins are on
 Metal2 and 0.20 um wide. West and east pins are on Metal3 and 0.20 um high.
@@ -727,8 +727,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views into ``build/views``. The views described
-here were built from the release 1.3 layout (``runs/views_5.rst``), and ``make
-views`` was not run on the release 1.5 layout.
+here were built from the release 1.5 layout (``runs/views_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -795,14 +794,14 @@ an allowance. The models' comment names the raw model and the table of
 differences that they were generated from. ``make views`` fails if any check
 of a written model is more than 10 ps optimistic or 0.10 ns pessimistic
 against the block, and it measures the margins again on every layout
-(``runs/views_2.rst``; release 1.3 in ``runs/views_5.rst``, within +0.0002 /
+(``runs/views_2.rst``; release 1.5 in ``runs/views_7.rst``, within +0.0003 /
 -0.0201 ns).
 
 The ``rst_n`` and ``aresetn`` arcs hold the reset path and the recovery time,
 without the clock latency of the block. A chip that bounds the two resets with
 ``set_max_delay -ignore_clock_latency``, as the block's SDC does, gets the
 block's slack less 20 ps. A chip that times them against the clock at the
-block's pin gets them pessimistic by the block's clock latency, 2.4 to 2.7 ns
+block's pin gets them pessimistic by the block's clock latency, 2.4 to 2.6 ns
 at the slow corner.
 
 The margins are measured in the environment of the SDC: an ideal transition
@@ -811,8 +810,8 @@ taken at an ideal input transition. The clock-to-output tables keep the slope
 of the output buffer's own table: with 0, 20 and 100 fF on every output, each
 model stays within the bar at every corner in both modes, output setup at
 most 0.0039 ns optimistic and output hold at most 0.0007 ns
-(``make views-loads``, ``runs/views_3.rst``). Loads above 100 fF were not
-compared.
+(``make views-loads``, ``runs/views_3.rst``, an earlier layout; not run on
+release 1.5's). Loads above 100 fF were not compared.
 
 Derivative sagato_rcp_t1
 ------------------------
@@ -824,11 +823,11 @@ and it can sit on one chip beside ``sagato_rcp``: its GDS, LEF and Liberty
 cell and its netlist carry the name ``sagato_rcp_t1``, and every instance
 below it starts with ``u_rcp.``. Its layout figures below come from its own
 checks on the release 1.5 layout, which was built with a placement density of
-0.50. Its power and IR drop come from its record run on the release 1.4 layout
-(``runs/signoff_7.rst``), and so do its views, built by ``make views
-LEVEL=sagato_rcp_t1`` into ``build/sagato_rcp_t1/views`` and checked as
-``sagato_rcp``'s are (all six models within +0.0002 and -0.0201 ns of the flat
-block). Neither was run on the release 1.5 layout.
+0.50. Its power and IR drop come from its release run
+(``runs/release_1_5.rst``), and its views, built by ``make views
+LEVEL=sagato_rcp_t1`` into ``build/sagato_rcp_t1/views``, are checked as
+``sagato_rcp``'s are (all six models within +0.0003 and -0.0201 ns of the flat
+block, ``runs/views_7.rst``).
 
 .. list-table:: What differs from sagato_rcp
    :header-rows: 1

@@ -459,3 +459,12 @@ Each run has its record beside this file.
      - 1 then 0, 4 then 0
      - 0 (router)
      - 2.251, 1.489
+   * - `views_7 <views_7.rst>`_
+     - a2df360
+     - make views on both release 1.5 layouts, 12 models within +0.0003 / -0.0201 ns; make rehearsal stops at the edit (gate names of the earlier netlists)
+     -
+     -
+     -
+     -
+     -
+     -
