@@ -537,19 +537,22 @@ gate delay after the leaf, which the ECO's sign-off times. On the patched
 layout, ``python3 scripts/check_spares.py --eco FILE build/eco/final.def``
 checks the spares left and reports how far the rows now lie from each kind.
 
-A rehearsal on the release 1.3 layout copied the register
-``u_skid.queue[2][39]`` into spare flip-flop ``spare_g059_flop0``, moved one
-of its two loads to the copy and opened the group's gate through
-``spare_g059_inv0`` (``make rehearsal``, ``eco/rehearsal.eco``,
-``runs/eco_rehearsal_2.rst``). No cell moved, eight nets were rerouted, and
-sign-off's frozen items (base layers, pins, outline, ports, clock tree),
-equivalence and timing passed, with the release layout's slack. The edit changed seven masks,
-Metal1 to Metal4 and Via1 to Via3 (``make check-masks``). Every spare-cell
+A rehearsal on the release 1.5 layout copied the register
+``u_skid.queue[2][39]`` into spare flip-flop ``spare_g058_flop0``, moved one
+of its two loads to the copy, opened the group's gate through
+``spare_g058_inv0`` and put the register's reset pin and the copy's behind the
+group's buffer, since each reset net already drives the fanout limit of
+eight (``make rehearsal``, ``eco/rehearsal.eco``, ``runs/eco_rehearsal_4.rst``).
+No cell moved, ten nets were rerouted, and sign-off's frozen items (base
+layers, pins, outline, ports, clock tree), equivalence and timing passed,
+with the release layout's slack. The edit changed seven masks, Metal1 to
+Metal4 and Via1 to Via3 (``make check-masks``). Every spare-cell
 edit opens Metal1 and Via1, where the cells' pins are reached; the rest
-follows the router, which reroutes each touched net whole. The rehearsal's
-eight nets, 5 to 140 um of wire each, stayed on Metal2 to Metal4, while the
-release 1.2 change, with 43 rerouted nets, also took Metal5 and Via4. The base layers and the supply layers (TopMetal1 and above)
-stay as they are. The rehearsal was not repeated on the release 1.5 layout.
+follows the router, which reroutes each touched net whole. The release 1.3
+rehearsal's eight nets stayed on Metal2 to Metal4 (``runs/eco_rehearsal_2.rst``),
+while the release 1.2 change, with 43 rerouted nets, also took Metal5 and
+Via4. The base layers and the supply layers (TopMetal1 and above) stay as
+they are.
 
 
 Revisions
@@ -810,8 +813,8 @@ taken at an ideal input transition. The clock-to-output tables keep the slope
 of the output buffer's own table: with 0, 20 and 100 fF on every output, each
 model stays within the bar at every corner in both modes, output setup at
 most 0.0039 ns optimistic and output hold at most 0.0007 ns
-(``make views-loads``, ``runs/views_3.rst``, an earlier layout; not run on
-release 1.5's). Loads above 100 fF were not compared.
+(``make views-loads``, ``runs/views_3.rst``; on release 1.5 at most +0.0043
+ns, ``runs/views_7.rst``). Loads above 100 fF were not compared.
 
 Derivative sagato_rcp_t1
 ------------------------
@@ -948,15 +951,14 @@ that every point of the rows lies within 165 um of a spare of each kind
 the smaller core this takes a larger share of the cells than 1.5%. The flip-flops sit behind
 their group's gate as in ``sagato_rcp``.
 
-A rehearsal on the derivative's release 1.4 layout copied ``u_rcp.u_skid.queue[2][16]``
-into ``spare_g044_flop0``, moved one of its two loads to the copy and opened
-the group's gate through ``spare_g044_inv0`` (``make rehearsal
-LEVEL=sagato_rcp_t1``, ``eco/sagato_rcp_t1_rehearsal.eco``,
-``runs/eco_rehearsal_3.rst``). No cell moved and eight nets were rerouted, on
-Metal2 and Metal3. The edit changed five masks: Metal1 to Metal3 and Via1 and
-Via2. The ECO stage's own timing after the edit read the layout's slack
-(setup +0.322 ns, hold +0.087 ns), and sign-off's frozen items, equivalence
-and timing passed. It was not repeated on the release 1.5 layout.
+A rehearsal on the derivative's release 1.5 layout copied
+``u_rcp.u_skid.queue[2][16]`` into ``spare_g033_flop0`` in the same way, the
+reset pins behind the group's buffer (``make rehearsal LEVEL=sagato_rcp_t1``,
+``eco/sagato_rcp_t1_rehearsal.eco``, ``runs/eco_rehearsal_4.rst``). No cell
+moved and ten nets were rerouted. The edit changed seven masks, Metal1 to
+Metal4 and Via1 to Via3. The ECO stage's own timing after the edit read setup
++0.472 ns and hold +0.081 ns, and sign-off's frozen items, equivalence and
+timing passed.
 
 Known limits
 ------------

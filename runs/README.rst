@@ -468,3 +468,12 @@ Each run has its record beside this file.
      -
      -
      -
+   * - `eco_rehearsal_4 <eco_rehearsal_4.rst>`_
+     - d5bb608
+     - metal-only ECO rehearsal on both release 1.5 layouts, frozen, equiv and timing pass
+     - +0.409, +0.472 (ECO stage)
+     - 0
+     - +0.061, +0.081 (ECO stage, fast)
+     -
+     - 0 (router)
+     -

@@ -29,13 +29,10 @@ all 12 stay within the bar of +0.010 / -0.100 ns:
    scan_shift typ: 1240 checks, most optimistic +0.0001 ns (afc_word[0] fall output hold), most pessimistic -0.0201 ns (rx_sample[22] rise input hold), 0 outside the limits: PASS
    scan_shift fast: 1240 checks, most optimistic +0.0001 ns (afc_word[4] rise output hold), most pessimistic -0.0201 ns (rx_burst[13] fall input hold), 0 outside the limits: PASS
 
-Not run: ``make views-loads`` (the models at 0, 20 and 100 fF), whose last
-runs are on release 1.3's and 1.4's layouts (``views_loads_1_3.rst``,
-``views_6.rst``).
+``make views-loads`` and ``make views-loads LEVEL=sagato_rcp_t1`` then timed
+every model against the flat block with 0, 20 and 100 fF on each output, side
+by side in 20 min 11 s and 11 min 52 s: all 18 comparisons of each level stay
+within the bar, at most +0.0043 and -0.0201 ns (``sagato_rcp``) and +0.0034
+and -0.0201 ns (``sagato_rcp_t1``).
 
-``make rehearsal`` was started on both levels and stopped at the edit, before
-writing anything: ``eco/rehearsal.eco`` and ``eco/sagato_rcp_t1_rehearsal.eco``
-name gates of the release 1.3 and 1.4 netlists (``sg13g2_xor2_1 _207119_ has no
-pin B1``), which synthesis of the release 1.5 RTL names otherwise. The
-rehearsals stand on the earlier layouts until their edits are written again
-for release 1.5's netlists.
+The rehearsals on these layouts are in ``eco_rehearsal_4.rst``.
