@@ -477,3 +477,12 @@ Each run has its record beside this file.
      -
      - 0 (router)
      -
+   * - `power_1_5 <power_1_5.rst>`_
+     - 2ee7edd
+     - power by unit on both release 1.5 layouts: 72.32 and 54.27 mW, the reset mend's rise in the record stage, the committed set's banks and the clock tree
+     -
+     -
+     -
+     -
+     -
+     -

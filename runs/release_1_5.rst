@@ -105,7 +105,9 @@ on the record run, as in ``power_1_3.rst``) the record stage's data register
 draws 0.62 mW and the committed set's two banks 0.72 mW, since the clock
 reaches their 394 flip-flops every cycle, and the clock tree draws 16.28 mW
 against 15.33; register clock pins rise from 20.30 to 21.56 mW. The
-derivative's breakdown was not run.
+derivative's breakdown, run after the release on its release run's folder,
+puts its rise in the same places: the record stage 0.64 mW, the two banks
+0.54 mW and the clock tree 12.79 mW against 11.57 (``power_1_5.rst``).
 
 The record of each level (``runs/signoff.csv``) comes from ``signoff run
 --record --only bench,size,placement,routing,power,slack,constrained,exceptions``
