@@ -212,4 +212,8 @@ At 7120ca2 the pieces above also showed what release 1.5 then mended: the
 derivative's overflow, which a placement density of 0.50 cleared, the mutant
 patch that no longer applied and the proof against release 1.2. The
 derivative's capacitance miss of 301.6 fF was on the layout at density 0.56;
-the release 1.5 layout passes electrical.
+the release 1.5 layout passes electrical. In the release run at 2ee7edd
+(``release_1_5.rst``) the capacitance items report 0 pins over in both
+modes, and the pin that they name as worst is a skid SRAM output,
+``u_rcp.u_skid.u_ram_hi.u_mem/B_DOUT[12]``, at 51.44 fF against its limit
+of 64 fF at the slow corner.
