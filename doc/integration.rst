@@ -670,9 +670,9 @@ density rules and without the extra rules of the kit, which the sign-off
 configuration leaves out as a release of over 10,000 cells does
 (``runs/release_1_5.rst``). Runs of the whole deck with its extra rules, 862
 rules in all, on the release 1.1, 1.2 and 1.3 layouts are recorded in
-``runs/full_deck_2.rst``, ``runs/full_deck_3.rst`` and ``runs/full_deck_4.rst``;
-none ran on the release 1.5 layout.
-Density was not checked in either, so density over the block is left to chip fill
+``runs/full_deck_2.rst``, ``runs/full_deck_3.rst`` and ``runs/full_deck_4.rst``,
+and on the release 1.5 layout in ``runs/full_deck_6.rst``: 0 markers in each.
+Density was not checked in any of them, so density over the block is left to chip fill
 on every layer. The density rules of the kit are global for every metal, and
 also apply to each 800 x 800 um window for Activ and Metal1 to Metal5, of which
 the block holds several. On TopMetal1 the straps, two in each strap pitch,

@@ -486,3 +486,12 @@ Each run has its record beside this file.
      -
      -
      -
+   * - `full_deck_6 <full_deck_6.rst>`_
+     - 2ee7edd
+     - the kit's DRC deck with extra rules on both release 1.5 layouts, PASS, 862 rules, 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     -

@@ -224,7 +224,8 @@ passed:
    RESET TEAR SELF-TEST PASS: the RTL of 09429b5 fails the records, committed set and STATUS checks; 80 trials of 9 kinds, 29 failed, 58 s
    routed utilization: PASS (66.3%, cells 1.489 mm2, macros 0.793 mm2, core 3.442 mm2)
 
-Not run on either layout: the kit's extra DRC rules (``full_deck``), the
-hand-off views (``make views``, ``make views-loads``) and the metal-only
-rehearsal (``make rehearsal``). Their last runs are on release 1.3's layout
-(``sagato_rcp``) and release 1.4's (``sagato_rcp_t1``).
+Not run on either layout before the release: the kit's extra DRC rules
+(``full_deck``), the hand-off views (``make views``, ``make views-loads``)
+and the metal-only rehearsal (``make rehearsal``). All three ran on both
+release 1.5 layouts after the release commit: ``full_deck_6.rst`` (0
+markers), ``views_7.rst`` and ``eco_rehearsal_4.rst``.
